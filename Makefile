@@ -30,7 +30,7 @@ xcheck:
 
 # Check the lock, design description and bench with the sign-off command
 check-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Everything CI runs
 ci: check-design xcheck place check-place early check-floorplan
@@ -45,3 +45,14 @@ include $(wildcard mk/*.mk)
 # Constraints and taps on the placed database
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb
+
+# Whole sign-off of the final layout, then the project's own checks
+# Every step runs even when one before it fails, and the target fails if any
+# did.
+signoff: $(BUILD_DIR)/6_final.odb
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb || status=1; \
+	scripts/xcheck.sh $(BUILD)/xcheck || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -559,6 +559,16 @@ all at about 40 ps each at SS. The insertion delay is therefore about 300 ps
 (est.) against the specification's 350 ps, and the skew target is 80 ps.
 Clock wires are estimated on M5.
 
+The gated registers need care. A gate with more than 20 registers gets a tree
+of its own below it, which adds three levels, so its registers arrive about
+100 ps after the free-running ones if the gate sits at a leaf. After the tree
+is built, each such gate's clock pin is moved up the core tree to the buffer
+whose arrival takes that lateness off. A gate of 20 registers or fewer drives
+them directly, is sized up to ``ICGx5`` and placed at their centre, and gets a
+chain of buffers ahead of its clock pin that brings its registers to the mean
+arrival. The gates that clock the macros are ``ICGx5`` as well, since an
+``ICGx2`` drives a macro clock pin with a slew of about 160 ps at SS.
+
 Each lane clock has a local tree in the lanes band that reaches only its own
 lane's flops. One short branch with a single buffer feeds the 32 capture
 flops, about 50 ps (est.) from the pin against the specification's 100 ps. A
@@ -641,12 +651,16 @@ clock.
 ======  ===========  =====================  ===========================================
 Chains  Clock        Flops (est.)           Order
 ======  ===========  =====================  ===========================================
-0-7     core_clk     about 2,600 each       by placement
+0-5     core_clk     about 3,200 each       free-running flops by placement
+6-7     core_clk     about 2,260 each       flops behind gates of more than 20 registers
 8-11    rx_clk0..3   about 590 each         all ``SDFL`` first, then all ``SDFH``
 12      cfg_clk      about 80               by placement
 ======  ===========  =====================  ===========================================
 
-Eight core chains keep a load to about 2,600 shifts, 13 us at 200 MHz. In a
+Eight core chains keep a load to about 3,200 shifts, 16 us at 200 MHz. The
+flops behind the large clock gates have chains of their own, because a shift
+step between a free-running flop and a gated one crosses the difference in
+their clock arrival, which missed hold by up to 81 ps on the first tree. In a
 lane chain a step from a rising-edge flop to a falling-edge flop would pass
 data in the same cycle and shorten the chain, so each lane chain steps only
 from its falling-edge flops to its rising-edge ones, and the CI scan check

@@ -63,3 +63,74 @@ proc um {value} {
 proc microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# Repair hold in passes, with the hold cells allowed
+# One call inserts about one buffer for each failing endpoint, and BUFx2 gives
+# 14 ps at the fast corner, so a scan step 50 ps short needed several calls.
+# The platform bars the HB delay cells through its *xp* pattern.
+proc repair_hold {passes args} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set worst [sta::worst_slack_cmd min]
+        puts [format "hold pass %d: worst slack %.1f ps" $pass [expr {1e12 * $worst}]]
+        if {$worst >= 1e-12 * $::env(HOLD_SLACK_MARGIN)} {
+            break
+        }
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args
+    }
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+}
+
+# Pad the scan steps that miss hold
+# A step from one flop's QN to the next flop's SI has no logic, so most of
+# the 23,000 steps miss a 10 ps hold margin once the clocks are propagated.
+# Repair one endpoint at a time took over 15 minutes a pass here, so each
+# short step gets delay cells ahead of its SI pin in one sweep, and the sweep
+# repeats on what is still short.
+proc pad_scan_hops {sweeps {parasitics -placement}} {
+    set cell HB1xp67_ASAP7_75t_L
+    set master [[ord::get_db] findMaster $cell]
+    set block [ord::get_db_block]
+    set margin [expr {1e-12 * $::env(HOLD_SLACK_MARGIN)}]
+    set step 15e-12
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    set added 0
+    for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
+        set short 0
+        foreach flop $flops {
+            set iterm [$flop findITerm SI]
+            set slack [get_property [get_pins [$flop getName]/SI] slack_min]
+            if {$slack eq "" || $slack >= 1e12 * $margin} {
+                continue
+            }
+            incr short
+            set count [expr {int(ceil((1e12 * $margin - $slack) / (1e12 * $step)))}]
+            set location [$flop getLocation]
+            for {set index 0} {$index < $count} {incr index} {
+                set name scanpad_${added}
+                set delay [odb::dbInst_create $block $master $name]
+                set net [odb::dbNet_create $block ${name}_net]
+                set feed [$iterm getNet]
+                $iterm disconnect
+                [$delay findITerm A] connect $feed
+                [$delay findITerm Y] connect $net
+                $iterm connect $net
+                $delay setLocation {*}$location
+                $delay setPlacementStatus PLACED
+                incr added
+            }
+        }
+        puts "scan sweep $sweep: $short steps short of the hold margin, $added delay cells in all"
+        if {$short == 0} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics $parasitics
+    }
+    global_connect
+}

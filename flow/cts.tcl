@@ -30,6 +30,17 @@ foreach macro [macros] {
 }
 puts "[expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
 
+# Strengthen the gates that clock the macros
+# An ICGx2 drove a macro clock pin of 25 fF with a slew of 158 ps and a delay
+# of 91 ps at the slow corner, which the read path into dispatch lost.
+set macro_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach {iterm net} $macro_clocks {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICGx2* [[[$driver getInst] getMaster] getName]]} {
+        [$driver getInst] swapMaster $macro_gate
+    }
+}
+
 # Leave the small gates without a tree
 # A directory row gate and the other gates of up to 20 registers drive their
 # registers directly. A buffered branch behind each of them would clock the
@@ -109,6 +120,134 @@ check_placement -verbose
 # are read again once the clocks are propagated.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+
+# Clock the large gates earlier
+# A large gate sits at a leaf of the core tree and its own tree adds three
+# levels, so its registers were clocked about 100 ps after the free-running
+# ones (cts-2: 113 ps of skew, hold misses of 81 ps). Each such gate's clock
+# pin moves up the core tree to the buffer whose arrival takes that lateness
+# off. A buffer beside the gate drives its clock pin, since the long wire from
+# the tree gave the pin a slew of 115 ps at SS. Leaf buffers left without
+# loads are removed.
+proc pin_key {pin} {
+    return [string map {\\ {}} [get_full_name $pin]]
+}
+
+proc arrival_at {name} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    return [dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow]
+}
+
+proc tree_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]] || [string match clkdelay_* [$inst getName]]} {
+            set found [concat $found [tree_sinks [[$inst findITerm Y] getNet]]]
+        } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend found [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $found
+}
+
+proc remove_unloaded {net} {
+    while {[$net getITermCount] == 1 && [llength [$net getBTerms]] == 0} {
+        set inst [[$net getFirstOutput] getInst]
+        if {![string match clkbuf_* [$inst getName]]} {
+            return
+        }
+        set feed [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $feed
+    }
+}
+
+set core_latency {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set core_latency [pin_key $pin] [dict get $corners slow]
+}
+set behind_gate {}
+set large_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    foreach sink $sinks {
+        dict set behind_gate $sink [$inst getName]
+    }
+    if {[lsearch -exact $small_gates $inst] < 0 && [llength $sinks]} {
+        lappend large_gates $inst $sinks
+    }
+}
+set free_times {}
+dict for {pin time} $core_latency {
+    if {![dict exists $behind_gate $pin]} {
+        lappend free_times $time
+    }
+}
+set free_mean [expr {[tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
+puts [format "free-running core registers: %d, mean arrival %.1f ps" [llength $free_times] [expr {1e12 * $free_mean}]]
+
+set moved 0
+set hoist_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set hoist_delay 20e-12
+foreach {gate sinks} $large_gates {
+    set times {}
+    foreach sink $sinks {
+        if {[dict exists $core_latency $sink]} {
+            lappend times [dict get $core_latency $sink]
+        }
+    }
+    if {![llength $times]} {
+        continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $free_mean}]
+    if {$late < 10e-12} {
+        continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set target [expr {[arrival_at [$gate getName]/CLK] - $late - $hoist_delay}]
+    set best [$clock_pin getNet]
+    set best_error $late
+    set net $best
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            break
+        }
+        set error [expr {abs([arrival_at [[$driver getInst] getName]/Y] - $target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set old [$clock_pin getNet]
+    if {$best ne $old} {
+        set name clkhoist_${moved}
+        set buffer [odb::dbInst_create $block $hoist_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm Y] connect $net
+        $clock_pin connect $net
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        remove_unloaded $old
+        incr moved
+        puts [format "%s: %.1f ps late, clock taken from %s" [$gate getName] [expr {1e12 * $late}] [$best getName]]
+    }
+}
+puts "$moved of [expr {[llength $large_gates] / 2}] large gates moved up the core tree"
+estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
 
 # Delay the clocks of the small gates
@@ -239,7 +378,8 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 cfg_clk} {
 # capped and the rest is left to the routing stage.
 set setup_moves 1000
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $setup_moves -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+pad_scan_hops 3
+repair_hold 3
 detailed_placement
 check_placement -verbose
 

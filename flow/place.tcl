@@ -238,9 +238,7 @@ proc connect_chain {chain flops} {
 # Stitch the scan chains by location
 # Lane k's flops form chain 8 + k with the falling-edge flops first, so that
 # shift steps only from a falling edge to a rising one. The register port's
-# flops form chain 12. The core's flops are cut into eight stripes west to east,
-# and each chain runs north up the west half of its stripe and back down the
-# east half.
+# flops form chain 12. The core's flops take chains 0 to 7.
 set domain_flops [dict create]
 foreach inst [$block getInsts] {
     if {[is_flop $inst]} {
@@ -268,15 +266,58 @@ foreach lane {0 1 2 3} {
 
 connect_chain 12 [by_x [dict get $domain_flops cfg_clk]]
 
-set core_flops [by_x [dict get $domain_flops core_clk]]
-set count [llength $core_flops]
-for {set chain 0} {$chain < 8} {incr chain} {
-    set flops [lrange $core_flops [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
-    set half [expr {[llength $flops] / 2}]
-    set west [by_y [lrange $flops 0 [expr {$half - 1}]]]
-    set east [lreverse [by_y [lrange $flops $half end]]]
-    connect_chain $chain [concat $west $east]
+# Keep the flops behind large clock gates on chains of their own
+# A large gate's registers are clocked about 100 ps after the free-running
+# ones, so a shift step from a free flop into a gated one missed hold by up to
+# 81 ps after the tree (cts-2). Small gates drive their registers directly and
+# are brought to the mean arrival, so their flops count as free.
+proc gate_of {flop} {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    set net [$driver getNet]
+    if {[$net getITermCount] - 1 <= 20} {
+        return ""
+    }
+    return [$driver getInst]
 }
+
+set free_flops {}
+set gated_flops {}
+foreach flop [dict get $domain_flops core_clk] {
+    if {[gate_of $flop] eq ""} {
+        lappend free_flops $flop
+    } else {
+        lappend gated_flops $flop
+    }
+}
+set total [expr {[llength $free_flops] + [llength $gated_flops]}]
+set gated_chains [expr {max(1, round(8.0 * [llength $gated_flops] / $total))}]
+set free_chains [expr {8 - $gated_chains}]
+puts "[llength $free_flops] free and [llength $gated_flops] gated core flops on $free_chains and $gated_chains chains"
+
+# Stitch each group in stripes west to east
+# Each chain runs north up the west half of its stripe and back down the east
+# half.
+proc stitch_stripes {first chains flops} {
+    set flops [by_x $flops]
+    set count [llength $flops]
+    for {set index 0} {$index < $chains} {incr index} {
+        set stripe [lrange $flops [expr {$index * $count / $chains}] [expr {($index + 1) * $count / $chains - 1}]]
+        set half [expr {[llength $stripe] / 2}]
+        set west [by_y [lrange $stripe 0 [expr {$half - 1}]]]
+        set east [lreverse [by_y [lrange $stripe $half end]]]
+        connect_chain [expr {$first + $index}] [concat $west $east]
+    }
+}
+stitch_stripes 0 $free_chains $free_flops
+stitch_stripes $free_chains $gated_chains $gated_flops
+
+# Free the scan enable for repair
+# Case analysis holds scan_en in both modes, which would leave its 27,000
+# loads on one unbuffered net and the shift paths without hold repair.
+unset_case_analysis [get_ports scan_en]
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs

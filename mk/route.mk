@@ -26,3 +26,10 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/common.tcl
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/final.tcl flow/common.tcl
 	$(RUN_ROUTE_STAGE) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
 	@test -f $@
+
+# Picture of the final GDS, routing layers only
+.PHONY: final-picture
+final-picture: $(BUILD_DIR)/6_final.odb
+	klayout -zz -r scripts/gds_picture.py -rd input=$(BUILD_DIR)/final.gds \
+	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=900 \
+	    -rd out=doc/img/rua_final.png
