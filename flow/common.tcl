@@ -133,4 +133,5 @@ proc pad_scan_hops {sweeps {parasitics -placement}} {
         estimate_parasitics $parasitics
     }
     global_connect
+    estimate_parasitics $parasitics
 }

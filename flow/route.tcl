@@ -64,7 +64,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations 1000 -verbose
-pad_scan_hops 2 -global_routing
 repair_hold 3
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
