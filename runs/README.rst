@@ -37,10 +37,25 @@ scan-1    54391bf   scan shift simulation   \-        \-        \-      \-      
 xcheck-1  78643c7   four-state reset check  \-        \-        \-      \-        \-   no control output unknown; fails with no reset
 ci-1      715b318   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 26 min 41 s
 ci-2      736a6c4   CI on a clean clone     +0.4      0.0       +9.6    \-        \-   all steps pass, 28 min 30 s; place-10 repeated
+so-cts2   93c1589*  sign-off groups on the  \-        \-        \-      \-        \-   size, structure, grid, macros, crossings,
+                    cts-2 database                                               equiv, rtl, gatesim (564 s), placement pass;
+                                                                                 drc on its GDS (no signal wires) passes
+place-11  93c1589*  placement, gated flops  +0.4      0.0       +9.9    \-        \-   22,252 um2, 62%; chains 0-5 free (3,197 flops),
+                    on chains 6 and 7                                            6-7 gated (2,256)
+cts-3     93c1589*  clock tree, gates moved \-        \-        -31.0   \-        \-   before repair: core 274.8 to 348.5 ps, skew
+                    up without a buffer                                          73.7 ps, clock pin slew 115 ps; 12,503 hold
+                                                                                 buffers in one pass; stopped
+signoff   93c1589   coverage, frozen RTL    \-        \-        \-      \-        \-   lines 99.8%, branches 99.8%
+-cov2
+cts-4     dc27661   clock tree              -0.8      -1.0      +0.7    \-        \-   core 273.4 to 338.5 ps, skew 65.1 ps; 10,882
+                                                                                 scan pad cells, 266 hold buffers; 23,630 um2,
+                                                                                 66%; 711 s
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
 working tree; those files were committed in d334143, possibly with later edits.
+From so-cts2 on, a * marks a run made with flow or configuration edits that
+were committed in the commit named.
 
 Records
 -------

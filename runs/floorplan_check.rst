@@ -22,3 +22,17 @@ R0 and ``rx_data2[5]`` moved to the north edge. The check then exited 1::
 The band check holds utilization only: the placer is free to move a unit's
 cells out of its band, and on place-9 the aligner, dispatch and register file
 sit largely in the bank band (see the layout picture in the README).
+
+From commit dc27661 on, the core chains come in two groups: chains 0 to 5
+hold the free-running flops and chains 6 and 7 the flops behind clock gates of
+more than 20 registers, each group balanced to within one flop. On place-11
+the check passes with 3,197 to 3,198 and 2,256 flops. Run on the place-10
+database, stitched before the change, it exited 1::
+
+    FAIL  chain 2 holds no flop behind a large clock gate (69)
+    FAIL  chain 3 holds no flop behind a large clock gate (211)
+    FAIL  chain 4 holds no flop behind a large clock gate (146)
+    FAIL  chain 5 holds no flop behind a large clock gate (973)
+    FAIL  chain 6 holds only flops behind large clock gates (2248 of 2962)
+    FAIL  chain 7 holds only flops behind large clock gates (865 of 2963)
+    floorplan check: 6 failed

@@ -484,7 +484,18 @@ if {$stitched == 0} {
     set chain_clock {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk
         8 rx_clk0 9 rx_clk1 10 rx_clk2 11 rx_clk3 12 cfg_clk}
     set on_chain {}
-    set core_lengths {}
+    set free_lengths {}
+    set gated_lengths {}
+
+    # A flop is behind a large gate if an ICG with more than 20 loads drives
+    # its clock pin
+    proc behind_large_gate {flop} {
+        set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        return [expr {[[$driver getNet] getITermCount] - 1 > 20}]
+    }
     dict for {chain clock} $chain_clock {
         set flops {}
         set ends ""
@@ -529,13 +540,23 @@ if {$stitched == 0} {
             verdict [expr {!$crossing}] "chain $chain does not end on a synchronizer's first stage"
         }
         if {$clock eq "core_clk"} {
-            lappend core_lengths [llength $flops]
+            set gated [llength [lsearch -all [lmap flop $flops {behind_large_gate $flop}] 1]]
+            if {$chain < 6} {
+                verdict [expr {$gated == 0}] "chain $chain holds no flop behind a large clock gate ($gated)"
+                lappend free_lengths [llength $flops]
+            } else {
+                verdict [expr {$gated == [llength $flops]}] "chain $chain holds only flops behind large clock gates ($gated of [llength $flops])"
+                lappend gated_lengths [llength $flops]
+            }
         }
     }
     verdict [expr {[dict size $on_chain] == [llength $scan_flops]}] \
         "every scan flop is on one chain ([dict size $on_chain] of [llength $scan_flops])"
-    verdict [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}] \
-        "core chains balanced ([tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops)"
+    foreach group {free gated} {
+        set lengths [set ${group}_lengths]
+        verdict [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+            "$group core chains balanced ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops)"
+    }
 }
 
 if {$failures} {
