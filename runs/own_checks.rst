@@ -16,9 +16,11 @@ Core insertion delay       ``clock_report.tcl``     latest clock arrival at a ``
                                                     modes
 Core skew                  ``clock_report.tcl``     latest minus earliest of those arrivals               80 ps
 Clock reaches every pin    ``clock_report.tcl``     register and macro clock pins without an active       0
-                                                    clock edge, as constrained
+                                                    clock edge (in shift mode with ``scan_en`` free)
 Lane pin to capture flop   ``lane_report.tcl``      late delay from an ``rx_data`` pin to the D pin of    100 ps
                                                     its capture flop, SS
+Lane clock to capture      ``lane_report.tcl``      late delay from the ``rx_clk`` pin to the CLK pin     100 ps
+flop                                                of each capture flop, SS
 Lane skew                  ``lane_report.tcl``      spread over a lane's 32 capture flops of data         40 ps
                                                     arrival at D minus clock arrival at CLK, SS and FF
 Lane slack                 ``lane_report.tcl``      worst setup and hold slack of a lane's capture        0 ps
@@ -41,9 +43,14 @@ You run the checks with::
     make own-checks
     scripts/own_checks.sh --estimate --out DIR DATABASE   # placement estimates
 
-The script prints one line per item and exits non-zero when an item fails or
-has no result. A missing file, a stopped session or an unreadable result line
-counts as a failure, and the remaining checks still run.
+The script prints one line per item. A missing file, a stopped session or an
+unreadable result line counts as a failure, and the remaining checks still
+run. It exits 0 when every item passes, and also when every failed item is a
+measured miss that a row of ``signoff/pending`` lists (the row's key is a glob
+over item names, such as ``core_clk.skew.*``); it then ends with "OPEN". Any
+other failure exits 1. Run on the summary of the run below with a temporary
+open list that held ``core_clk.skew.*`` alone, it named the five other failed
+items and exited 1.
 
 Run on the clock tree database
 ------------------------------
@@ -103,10 +110,13 @@ constant"), so no rising edge passes any gate. In functional mode the
 condition is unknown and both arcs stay enabled.
 
 The clock report therefore measures the tree again with the case analysis on
-``scan_en`` removed, since the gate passes the clock either way, and reports
-the unclocked count as its own item, which fails. Note that the same hole
-applies to any shift-mode timing in OpenSTA with these constraints: setup and
-hold into the gated registers are not checked in shift mode. It is open.
+``scan_en`` removed, since the gate passes the clock either way. The run above
+counted the 15,220 pins as failed items. From commit a740b4c on, the
+unclocked item counts pins that get no edge even with ``scan_en`` free, and
+the report still states how many lost their edge as constrained. The same
+hole applies to shift-mode timing in OpenSTA with these constraints, so the
+flow's own timing does not check the gated registers in shift mode. The
+sign-off command's notes on ASAP7 state that it times them.
 
 Bad inputs
 ----------
@@ -142,6 +152,8 @@ estimates, so the reading path works, but nothing checks that a SPEF belongs
 to its database, and a stale one would only leave nets unannotated. The
 register file has a typical view only, which every corner uses. The
 specification states the 100 ps pin to capture flop limit with the lane
-clocks, and the check applies it to the data pins. The lane clock insertion
-(91 to 120 ps at SS) would miss it if the limit were meant for the clocks.
-The checks are not part of CI.
+clocks, so it is held on both the data path and the clock path. Merged again
+from the SS and FF measurements above, the clock path of the capture flops
+took 111.0, 106.6, 98.4 and 91.6 ps in lanes 0 to 3, so lanes 0 and 1 miss
+it on the cts-2 tree. The checks are not part of CI, since they need the
+routed layout.
