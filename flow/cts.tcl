@@ -250,6 +250,52 @@ puts "$moved of [expr {[llength $large_gates] / 2}] large gates moved up the cor
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
 
+# Give each lane's capture flops a branch of their own
+# The lane tree balances the 32 capture flops with the lane's other 557 flops,
+# which put them 92 to 111 ps from the clock pin at SS against the 100 ps of
+# the specification. One buffer beside them, fed from the clock's root net,
+# takes them off the tree. The resample flops then see the clock later, which
+# helps the half-cycle path from the falling-edge flops and costs hold on the
+# rising-edge ones, which repair covers.
+set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+foreach lane {0 1 2 3} {
+    set root [[$block findBTerm rx_clk$lane] getNet]
+    set pattern [format {^g_lane\[%d\]\.u_lane_rx/(rise|fall)_data\[} $lane]
+    set flops {}
+    foreach inst [$block getInsts] {
+        set plain [string map {\\ {}} [$inst getName]]
+        if {[regexp $pattern $plain]} {
+            lappend flops $inst
+        }
+    }
+    if {[llength $flops] != 32} {
+        error "lane $lane has [llength $flops] capture flops, not 32"
+    }
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+        set box [$flop getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set name clkcapture_$lane
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / 32}] [expr {[tcl::mathop::+ {*}$ys] / 32}]
+    $buffer setPlacementStatus PLACED
+    foreach flop $flops {
+        set clock_pin [$flop findITerm CLK]
+        set old [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        remove_unloaded $old
+    }
+}
+puts "lane capture flops on branches of their own"
+
 # Delay the clocks of the small gates
 # The tree clocks every gate at about the same time, so the registers behind a
 # small gate see the clock one gate delay later and well ahead of the rest.
