@@ -20,7 +20,7 @@ synth-3   6dd43a2   synthesis               \-        \-        \-      \-      
 place-8   6dd43a2   placement               -0.3      -0.5      +10.0   \-        \-   22,036 um2, 62% placed, 16 min 22 s
 place-9   b04e778   placement and checks    -0.3      -0.5      +10.0   \-        \-   22,036 um2; every supply pin connected
 signoff   239d4ec   lock, design, bench,    \-        \-        \-      \-        \-   12 of 12 runs, 1000 per kcycle, 876 flits
--ci                 mutants                                                              per kupdate; mutants 28 of 30, 18 of 20
+-ci                 mutants                                                            per kupdate; mutants 28 of 30, 18 of 20
 cts-1     b04e778   clock tree              -56.5     -15764.7  -51.5   \-        \-   core 275.3 to 351.8 ps, skew 76.5 ps; directory
                                                                                          row-gate enables fail setup
 route-1   b04e778   global route (stopped)  -61.4     -27600    -38.1   0         \-   stopped during hold repair after 38 min
@@ -29,7 +29,7 @@ place-10  54391bf   placement and checks    +0.4      0.0       +9.6    \-      
 cts-2     54391bf   clock tree              -1.1      -1.7      -80.9   \-        \-   core 272.9 to 386.2 ps, skew 113.4 ps; 23,642
                                                                                          um2, 66%
 signoff   54391bf   lock, design, bench,    \-        \-        \-      \-        \-   12 of 12 runs, 1000 per kcycle, 876 flits
--ci2                mutants                                                              per kupdate; mutants 28 of 30, 19 of 20
+-ci2                mutants                                                            per kupdate; mutants 28 of 30, 19 of 20
 signoff   18d48ab   coverage                \-        \-        \-      \-        \-   lines 99.8%, branches 99.8%
 -cov
 scan-1    54391bf   scan shift simulation   \-        \-        \-      \-        \-   13 chains pass; fails on a wrong length and
@@ -38,18 +38,41 @@ xcheck-1  78643c7   four-state reset check  \-        \-        \-      \-      
 ci-1      715b318   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 26 min 41 s
 ci-2      736a6c4   CI on a clean clone     +0.4      0.0       +9.6    \-        \-   all steps pass, 28 min 30 s; place-10 repeated
 so-cts2   93c1589*  sign-off groups on the  \-        \-        \-      \-        \-   size, structure, grid, macros, crossings,
-                    cts-2 database                                               equiv, rtl, gatesim (564 s), placement pass;
-                                                                                 drc on its GDS (no signal wires) passes
+                    cts-2 database                                                     equiv, rtl, gatesim (564 s), placement pass;
+                                                                                       drc on its GDS (no signal wires) passes
 place-11  93c1589*  placement, gated flops  +0.4      0.0       +9.9    \-        \-   22,252 um2, 62%; chains 0-5 free (3,197 flops),
-                    on chains 6 and 7                                            6-7 gated (2,256)
-cts-3     93c1589*  clock tree, gates moved \-        \-        -31.0   \-        \-   before repair: core 274.8 to 348.5 ps, skew
-                    up without a buffer                                          73.7 ps, clock pin slew 115 ps; 12,503 hold
-                                                                                 buffers in one pass; stopped
+                    on chains 6 and 7                                                  6-7 gated (2,256)
+cts-3     93c1589*  clock tree, gates up    \-        \-        -31.0   \-        \-   before repair: core 274.8 to 348.5 ps, skew
+                    without a buffer                                                   73.7 ps, clock pin slew 115 ps; 12,503 hold
+                                                                                       buffers in one pass; stopped
 signoff   93c1589   coverage, frozen RTL    \-        \-        \-      \-        \-   lines 99.8%, branches 99.8%
 -cov2
 cts-4     dc27661   clock tree              -0.8      -1.0      +0.7    \-        \-   core 273.4 to 338.5 ps, skew 65.1 ps; 10,882
-                                                                                 scan pad cells, 266 hold buffers; 23,630 um2,
-                                                                                 66%; 711 s
+                                                                                       scan pad cells, 266 hold buffers; 23,630 um2,
+                                                                                       66%; 711 s
+ci-3      650b3dd   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 23 min 17 s; placement as
+                                                                                       place-11, floorplan check passes
+cts-5     49cb09c*  clock tree, lane        -0.8      -1.0      +0.7    \-        \-   core as cts-4; lane capture flops 38 to 47 ps
+                    capture branches                                                   from the clock pin (others to 118 ps); 626 s
+own-1     a740b4c*  own checks on cts-2     \-        \-        \-      \-        \-   core 386.2 ps, skew 113.4 ps at SS; lanes
+                    (placement estimates)                                              pass skew; SLVT 14.3%; self-test 8 of 8
+route-2   dc27661   routing and final on    -23.9     -1398.7   -0.2    0         0    GDS; core 253.2 to 322.8 ps, skew 69.7 ps;
+                    cts-4 (extracted)                                                  23,708 um2, 66%; route 67 min, final 4 min
+route-3   49cb09c   routing and final on    -39.9     -3191.5   +1.5    0         0    GDS; lane capture flops 37 to 45 ps
+                    cts-5 (extracted)
+signoff   49cb09c   whole sign-off on       -39.9     \-        -29.9   \-        2    FAIL: slack, clocks (lane port skew 52 to
+-D                  route-3                                                            66 ps against 50), electrical, routing (one
+                                                                                       M4 spacing marker)
+own-3     49cb09c   own checks on route-3   \-        \-        \-      \-        \-   all 51 items pass; lane clock to capture 36
+                                                                                       to 43 ps
+signoff   dc27661   whole sign-off on       -23.9     -1399     -30.0   \-        0    FAIL: slack, clocks (slew at TT), electrical;
+-C                  route-2                                                            routing, DRC, LVS, IR and the rest pass
+own-2     3507f94   own checks on route-2   \-        \-        \-      \-        \-   lane 0 fails: skew 92.5 ps at SS, pin to D
+                                                                                       112.3 ps, clock to capture 110.2 ps
+scan-2    3507f94   scan shift on route-2   \-        \-        \-      \-        \-   13 chains pass on the final netlist, 227 s
+scan-3    49cb09c   scan shift on route-3   \-        \-        \-      \-        \-   13 chains pass on the final netlist
+signoff   89eddbf   whole sign-off on       -39.9     -3192     -29.9   \-        2    recorded in runs/signoff.csv; see the README
+-final              route-3                                                            and signoff/pending
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
@@ -61,6 +84,8 @@ Records
 -------
 
 Short report excerpts of the latest runs are in ``runs/excerpts/``.
+``runs/signoff.csv`` is written by ``signoff run signoff/rua.toml --record``
+(signoff-final), and later runs compare their main figures with it.
 
 
 - `Queue depth and size <queue_depth.rst>`_
@@ -69,3 +94,6 @@ Short report excerpts of the latest runs are in ``runs/excerpts/``.
 - `Unconnected supplies after placement <place_supplies.rst>`_
 - `Floorplan check on a bad input <floorplan_check.rst>`_
 - `Registered directory write <directory_write.rst>`_
+- `RTL freeze <rtl_freeze.rst>`_
+- `Project sign-off checks <own_checks.rst>`_
+- `First layout <first_layout.rst>`_

@@ -12,12 +12,16 @@ if properties:
     view.load_layer_props(properties)
 view.max_hier()
 
-# Show only the routing layers M2 to M7
-routing = {20, 30, 40, 50, 60, 70}
+# Show only the routing layers M2 to M7, each in a solid colour
+routing = {20: 0x4a7bd0, 30: 0x3fa34d, 40: 0xe08a1e, 50: 0xc8384a, 60: 0x8c5bc4, 70: 0x505050}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
     node.visible = node.source_layer in routing
+    if node.visible:
+        node.fill_color = routing[node.source_layer]
+        node.frame_color = routing[node.source_layer]
+        node.dither_pattern = 0
     view.set_layer_properties(layer, node)
     layer.next()
 
