@@ -71,8 +71,9 @@ own-2     3507f94   own checks on route-2   \-        \-        \-      \-      
                                                                                        112.3 ps, clock to capture 110.2 ps
 scan-2    3507f94   scan shift on route-2   \-        \-        \-      \-        \-   13 chains pass on the final netlist, 227 s
 scan-3    49cb09c   scan shift on route-3   \-        \-        \-      \-        \-   13 chains pass on the final netlist
-signoff   89eddbf   whole sign-off on       -39.9     -3192     -29.9   \-        2    recorded in runs/signoff.csv; see the README
+signoff   8f0ec8a   whole sign-off on       -39.9     -3192     -29.9   \-        2    SIGNOFF OPEN, recorded in runs/signoff.csv
 -final              route-3                                                            and signoff/pending
+ci-4      8f0ec8a   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 27 min 11 s, coverage included
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

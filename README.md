@@ -38,45 +38,46 @@ the committed scripts and the thread counts `make` uses; `make signoff` has
 not run as one command from a clean checkout. Every figure below names its
 run and commit; the runs are in [runs/](runs/README.rst), the causes and
 fixes of this pass in [runs/first_layout.rst](runs/first_layout.rst), and
-report excerpts in [runs/excerpts/](runs/excerpts/).
+report excerpts in [runs/excerpts/](runs/excerpts/), with the verdict lines in
+[runs/excerpts/signoff-final_verdict.txt](runs/excerpts/signoff-final_verdict.txt).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-final, 89eddbf | met |
-| Egress, workload run | 875 flits per kupdate expected | 876 | signoff-final, 89eddbf | met |
-| Bench, twelve runs on RTL | all pass | 12 of 12 (20 of 20 items) | signoff-final, 89eddbf | met |
-| Gate-level bench, synthesized and final netlist | all pass | 24 of 24 items | signoff-final, 89eddbf | met |
-| Mutants, all modules | 26 of 30 | 28 of 30 | signoff-final, 89eddbf | met |
-| Mutants, control logic | 14 of 20 | 19 of 20 | signoff-final, 89eddbf | met |
-| Coverage, all runs on RTL (in CI) | 90% of lines and branches | lines 99.8%, branches 99.8% | signoff-final, 89eddbf | met |
+| Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-final, 8f0ec8a | met |
+| Egress, workload run | 875 flits per kupdate expected | 876 | signoff-final, 8f0ec8a | met |
+| Bench, twelve runs on RTL | all pass | 12 of 12 (20 of 20 items) | signoff-final, 8f0ec8a | met |
+| Gate-level bench, synthesized and final netlist | all pass | 24 of 24 items | signoff-final, 8f0ec8a | met |
+| Mutants, all modules | 26 of 30 | 28 of 30 | signoff-final, 8f0ec8a | met |
+| Mutants, control logic | 14 of 20 | 19 of 20 | signoff-final, 8f0ec8a | met |
+| Coverage, all runs on RTL (in CI) | 90% of lines and branches | lines 99.8%, branches 99.8% | signoff-final, 8f0ec8a | met |
 | Four-state reset check (Icarus) | no control output unknown after reset | none unknown in 2,000 ns | xcheck-1, 78643c7 | met |
-| Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-final, 89eddbf | met |
-| Crossings | every crossing has a listed scheme | 4,151 crossings, 6 of 6 items | signoff-final, 89eddbf | met |
-| CI on a clean clone | passes | passes in 23 min 17 s | ci-3, 650b3dd | met |
+| Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-final, 8f0ec8a | met |
+| Crossings | every crossing has a listed scheme | 4,151 crossings, 6 of 6 items | signoff-final, 8f0ec8a | met |
+| CI on a clean clone | passes | passes in 27 min 11 s | ci-4, 8f0ec8a | met |
 | Scan shift simulation on the final layout, 13 chains | every pattern arrives after its chain's length | pass | scan-3, 49cb09c | met |
 | Protocol models | no error, under 5 min each | messages 85 s, bank 183 s, no error | model-1, 6aa9c93 | met |
-| Size | about 50,000 cells | 128,567 cells synthesized, 142,424 placed | signoff-final, 89eddbf | open |
+| Size | about 50,000 cells | 128,567 cells synthesized, 142,424 placed | signoff-final, 8f0ec8a | open |
 | Starting utilization | 54% | 54.0% | ci-2, 736a6c4 | met |
-| Outline | 3:2, long edges east and west | 155.3 x 232.7 um | signoff-final, 89eddbf | met |
-| Final utilization | | 66.4% (cells 20,740 um2, macros 2,809 um2) | signoff-final, 89eddbf | |
-| Setup, SS | 0 | func -39.9 ps (182 endpoints, TNS -3.19 ns); shift +209 ps | signoff-final, 89eddbf | open |
-| Setup, TT and FF | 0 | func +121.4 and +125.5 ps | signoff-final, 89eddbf | met |
-| Hold, func | 0 | SS +21.5, TT +11.4, FF +1.5 ps | signoff-final, 89eddbf | met |
-| Hold, shift | 0 | SS -29.9, TT -23.8, FF -22.4 ps (6 to 9 endpoints, scan inputs into chain heads) | signoff-final, 89eddbf | open |
+| Outline | 3:2, long edges east and west | 155.3 x 232.7 um | signoff-final, 8f0ec8a | met |
+| Final utilization | | 66.4% (cells 20,740 um2, macros 2,809 um2) | signoff-final, 8f0ec8a | |
+| Setup, SS | 0 | func -39.9 ps (182 endpoints, TNS -3.19 ns); shift +209 ps | signoff-final, 8f0ec8a | open |
+| Setup, TT and FF | 0 | func +121.4 and +125.5 ps | signoff-final, 8f0ec8a | met |
+| Hold, func | 0 | SS +21.5, TT +11.4, FF +1.5 ps | signoff-final, 8f0ec8a | met |
+| Hold, shift | 0 | SS -29.9, TT -23.8, FF -22.4 ps (6 to 9 endpoints, scan inputs into chain heads) | signoff-final, 8f0ec8a | open |
 | Core insertion delay, each corner and mode | 350 ps | SS 319.9, TT 253.0, FF 218.3 ps | own-3, 49cb09c | met |
 | Core skew, each corner and mode | 80 ps | SS 67.7, TT 57.4, FF 54.5 ps | own-3, 49cb09c | met |
-| Clock-pin slew at TT (sign-off) | 60 ps | 73.1 ps at 231 pins behind small clock gates | signoff-final, 89eddbf | open |
-| Lane capture flops against lane mean arrival (sign-off port skew) | 50 ps | 51.6 to 65.9 ps at SS | signoff-final, 89eddbf | open |
-| Signal slew (sign-off) | Liberty's 320 ps | 462 ps at FF on one 62-load net made by repair | signoff-final, 89eddbf | open |
+| Clock-pin slew at TT (sign-off) | 60 ps | 73.1 ps at 231 pins behind small clock gates | signoff-final, 8f0ec8a | open |
+| Lane capture flops against lane mean arrival (sign-off port skew) | 50 ps | 51.6 to 65.9 ps at SS | signoff-final, 8f0ec8a | open |
+| Signal slew (sign-off) | Liberty's 320 ps | 462 ps at FF on one 62-load net made by repair | signoff-final, 8f0ec8a | open |
 | Lane pin to capture flop, data | 100 ps | 25.4 to 26.0 ps | own-3, 49cb09c | met |
 | Lane pin to capture flop, clock | 100 ps | 36.2 to 42.6 ps | own-3, 49cb09c | met |
 | Lane skew (data minus clock) | 40 ps per lane | 4.4 to 5.9 ps at SS, 2.2 to 2.6 ps at FF | own-3, 49cb09c | met |
 | Lane capture slack | 0 | setup 117.5 ps, hold 92.7 ps or more | own-3, 49cb09c | met |
 | SLVT share | at most 32% of cells | 14.6% | own-3, 49cb09c | met |
-| Router markers at sign-off | 0 | 2 (one M4 place, VDD against a clock net) | signoff-final, 89eddbf | open |
-| KLayout DRC, LVS | clean | 0 judged markers, LVS 7 of 7 | signoff-final, 89eddbf | met |
-| Static IR drop at TT | 3% per rail | 0.59% (4.2 mV) | signoff-final, 89eddbf | met |
-| Power at the workload, TT | | 93.6 mW (macros 41.4 mW, clock 20.2 mW) | signoff-final, 89eddbf | |
+| Router markers at sign-off | 0 | 2 (one M4 place, VDD against a clock net) | signoff-final, 8f0ec8a | open |
+| KLayout DRC, LVS | clean | 0 judged markers, LVS 7 of 7 | signoff-final, 8f0ec8a | met |
+| Static IR drop at TT | 3% per rail | 0.59% (4.2 mV) | signoff-final, 8f0ec8a | met |
+| Power at the workload, TT | | 93.6 mW (macros 41.4 mW, clock 20.2 mW) | signoff-final, 8f0ec8a | |
 
 The lane report for the hand-over is
 [runs/excerpts/lane_report.txt](runs/excerpts/lane_report.txt), and the own
