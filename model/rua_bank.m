@@ -6,7 +6,11 @@ const
   KEYS: 3;
   MODULUS: 2;
   QUEUE_DEPTH: 1;
-  VICTIM_DEPTH: 2;
+  -- Idle-cycle flushes leave EVICT_SPARE entries to evictions, as the RTL does
+  -- with eight. Three entries are the fewest at which this differs from any
+  -- free entry.
+  VICTIM_DEPTH: 3;
+  EVICT_SPARE: VICTIM_DEPTH - 2;
   RETURN_DEPTH: 3;
   FORCE_WAIT: 3;
   WAIT_LIMIT: 6;
@@ -186,6 +190,7 @@ var
   source: Source;
   stopped: boolean;
   space: boolean;
+  spare: boolean;
   held: boolean;
   found: boolean;
   leader: 0..3;
@@ -201,7 +206,12 @@ var
   probeMask: Mask;
 begin
   stopped := directory[scrubSlot].valid & (directory[scrubSlot].expired | flushing);
+
+  -- Count victim entries in use, reserved or pushed. The packer's take frees
+  -- an entry at once, a cycle ahead of the bank's count after vic_pop, and a
+  -- cycle without a take stands for the later free.
   space := victimCount + reserved < VICTIM_DEPTH;
+  spare := VICTIM_DEPTH - victimCount - reserved > EVICT_SPARE;
 
   -- Select the lookup source
   ClearOp(lookup);
@@ -212,9 +222,10 @@ begin
     source := FromScrubber;
   elsif queueCount > 0 then
     source := FromQueue;
-  elsif stopped & space & !Targets(probe, scrubSlot) & !Targets(merge, scrubSlot) & !Targets(write, scrubSlot) then
+  elsif stopped & spare & !Targets(probe, scrubSlot) & !Targets(merge, scrubSlot) & !Targets(write, scrubSlot) then
     source := FromScrubber;
   endif;
+  cover "idle flush waits for a spare victim entry" source = None & stopped & space & !spare & !Targets(probe, scrubSlot) & !Targets(merge, scrubSlot) & !Targets(write, scrubSlot);
   if source = FromReturn then
     lookup.kind := Update;
     lookup.key := returns[0].key;
