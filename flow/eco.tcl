@@ -1,4 +1,4 @@
-# Skalica-RUA timing ECO on the routed database
+# Skalica-RUA timing ECO on the routed and repaired database
 #
 # Setup at SS is judged on extracted parasitics, which read 9 to 25 ps worse
 # than the global-route estimates that the routing stage repairs on (route-2,
@@ -16,7 +16,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_stage 5_route
+read_stage 5_2_repair
 set reports $build_dir/reports
 file mkdir $reports
 set swap_file $build_dir/5_eco_swaps.txt

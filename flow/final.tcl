@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_stage 5_route
+read_stage 5_2_repair
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports

@@ -5,11 +5,13 @@
 ROUTE_THREADS := 8
 RUN_ROUTE_STAGE = $(STAGE_ENV) NUM_CORES=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 
-.PHONY: cts route eco final
+.PHONY: cts route repair eco final
 
 cts: $(BUILD_DIR)/4_cts.odb
 
 route: $(BUILD_DIR)/5_route.odb
+
+repair: $(BUILD_DIR)/5_2_repair.odb
 
 eco: $(BUILD_DIR)/5_eco_swaps.txt
 
@@ -25,13 +27,24 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/common.tcl
 	$(RUN_ROUTE_STAGE) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/5_route.log
 	@test -f $@
 
-# Timing ECO on the extracted routed database: a list of swaps to SLVT twins
-$(BUILD_DIR)/5_eco_swaps.txt: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/common.tcl \
+# Slew and shift hold repair on the extracted routed database, by local edits
+# and incremental routing
+$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/extract.tcl flow/common.tcl
+	$(RUN_ROUTE_STAGE) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/5_extract.log
+	@test -f $@
+
+$(BUILD_DIR)/5_2_repair.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef flow/repair.tcl \
+    flow/common.tcl constraints/rua_func.sdc constraints/rua_common.tcl
+	$(RUN_ROUTE_STAGE) flow/repair.tcl 2>&1 | tee $(BUILD_DIR)/5_2_repair.log
+	@test -f $@
+
+# Timing ECO on the extracted repaired database: a list of swaps to SLVT twins
+$(BUILD_DIR)/5_eco_swaps.txt: $(BUILD_DIR)/5_2_repair.odb flow/eco.tcl flow/common.tcl \
     constraints/rua_func.sdc constraints/rua_common.tcl
 	$(RUN_ROUTE_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/5_eco.log
 	@test -f $@
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_eco_swaps.txt flow/final.tcl flow/common.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_repair.odb $(BUILD_DIR)/5_eco_swaps.txt flow/final.tcl flow/common.tcl
 	$(RUN_ROUTE_STAGE) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
 	@test -f $@
 
