@@ -181,11 +181,17 @@ until the last closed packet has entered the send queue. Updates that arrive
 during a flush are handled as usual, and each one is either in a record of the
 flush or in the table afterwards. Because the flush uses only spare packer
 capacity, it causes no drops under the workload; as at any time, an update can
-still be dropped and counted when the packer cannot keep up. A flush completes
-within 1,000 cycles of the write when the
-router port returns credits and the banks have idle lookup cycles, and within
-128 x 16 cycles plus the sending time in any case. A write of 1 while a flush is
-busy is ignored.
+still be dropped and counted when the packer cannot keep up. Every packet is
+seven flits and keeps one of the 32 packet descriptors until its last flit is
+sent, so a flush completes only after all but 32 of its packets have been sent.
+Its packets are those waiting to be sent at the write and those closed before
+the flush completes. When the router port returns credits and the banks have
+idle lookup cycles, a flush completes within 1,000 cycles of the write, or
+within 7 x (packets - 32) + 50 cycles where that is longer. A full table flushed
+into one-record packets (records for more than 16 nodes, or a short
+``PACKET_TIMEOUT``) therefore takes about 3,400 cycles. In any case a flush
+completes within 128 x 16 cycles plus the time that the router port takes to
+accept its packets. A write of 1 while a flush is busy is ignored.
 
 Packets
 -------

@@ -155,7 +155,7 @@ KLayout for the picture, and rumur for the protocol models.
 | `make xcheck` | the four-state reset check in Icarus |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage restarting from the database of the one before |
-| `make cts`, `make route`, `make eco`, `make final` | clock trees (about 12 to 22 min), routing (67 to 98 min), the timing ECO's swap list on the extracted routed database (about 5 min), and the final database with the swaps applied, netlist, SPEF and GDS (about 5 min); not in CI |
+| `make cts`, `make route`, `make repair`, `make eco`, `make final` | clock trees (about 12 to 22 min), routing (67 to 98 min), the repair of signal slew, clock-pin slew and lane shift hold on the extracted routed database with incremental routing (about 35 min), the timing ECO's swap list on the extracted repaired database (about 5 min), and the final database with the swaps applied, netlist, SPEF and GDS (about 5 min); not in CI |
 | `make signoff` | the whole sign-off run (`signoff run signoff/rua.toml $(SIGNOFF_ARGS)`, about 25 to 30 min; `SIGNOFF_ARGS=--record` records its figures), the scan shift simulation on the final layout, the four-state reset check and `make own-checks`; builds the layout first |
 | `make own-checks` | core clock insertion and skew at SS, TT and FF in both modes, the lane report, the SLVT share; `make own-checks-selftest` plants a fault for each |
 | `make final-picture` | the picture of the final GDS |
