@@ -104,6 +104,31 @@ own-4     d492d94   own checks on eco-3     \-        \-        \-      \-      
 signoff   53904dd   whole sign-off on       +3.1      \-        -1.4    \-        0    SIGNOFF OPEN, 25 pass; recorded in
 -H                  eco-3                                                              runs/signoff.csv
 ci-6      d1b6893   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 26 min 2 s
+model-2   850db8f   Murphi models, bank     \-        \-        \-      \-        \-   messages 3,133,684 states in 91 s, bank
+                    rule                                                               3,095,452 in 281 s, no error; seven bank
+                                                                                       variants fail
+flush-1   e5d0d6e   evict bench, seeds 300  \-        \-        \-      \-        \-   flush into mostly one-record packets takes 7
+                    to 320                                                             x (P - 32) + 23 to 45 cycles; seeds 303 and
+                                                                                       312 fail the 1,000-cycle check
+repair-1  e5d0d6e*  repair stage on a copy  \-        \-        \-      \-        0    8 nets split, 2 clock leaves twinned, 32 lane
+                    of route-4                                                         flops padded; 103 nets routed again in 32 min
+eco-4     e5d0d6e*  timing ECO and final    +3.7      0.0       +2.2    \-        \-   149 cells to SLVT; before it -31.0 ps, TNS
+                    on repair-1                                                        -134.6 ps
+signoff   e5d0d6e*  timing, clocks and      +3.7      \-        +2.25   \-        \-   PARTIAL, all 8 run pass; clock-pin slew 56.6
+-I                  electrical on eco-4                                                ps at TT
+repair-2  e5d0d6e   repair stage (make      \-        \-        \-      \-        0    the same edits as repair-1; 30 min
+                    signoff, clean clone)
+eco-5     e5d0d6e   timing ECO and final    +3.7      0.0       +2.2    \-        \-   149 cells to SLVT; 23,996 um2, 67%; GDS
+                    on repair-2
+signoff   e5d0d6e   make signoff in the     +3.7      \-        +2.25   \-        0    SIGNOFF PASS, 27 pass, lock N/A; recorded in
+-J                  clean clone on eco-5                                               the clone
+scan-5    e5d0d6e   scan shift on eco-5     \-        \-        \-      \-        \-   13 chains pass on the final netlist, 259 s
+xcheck-3  e5d0d6e   four-state reset check  \-        \-        \-      \-        \-   no control output unknown (make signoff in
+                                                                                       the clone)
+own-5     e5d0d6e   own checks on eco-5     \-        \-        \-      \-        \-   all 51 items pass; lane skew up to 34.2 ps at
+                                                                                       SS
+signoff   ff37d59   whole sign-off on       +3.7      \-        +2.25   \-        0    SIGNOFF PASS, 28 pass, lock compared;
+-K                  eco-5                                                              recorded in runs/signoff.csv
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
@@ -116,7 +141,7 @@ Records
 
 Short report excerpts of the latest runs are in ``runs/excerpts/``.
 ``runs/signoff.csv`` is written by ``signoff run signoff/rua.toml --record``
-(signoff-H), and later runs compare their main figures with it.
+(signoff-K), and later runs compare their main figures with it.
 
 
 - `Queue depth and size <queue_depth.rst>`_
@@ -129,3 +154,4 @@ Short report excerpts of the latest runs are in ``runs/excerpts/``.
 - `Project sign-off checks <own_checks.rst>`_
 - `First layout <first_layout.rst>`_
 - `Closure pass <closure.rst>`_
+- `Flush time bound <flush_bound.rst>`_

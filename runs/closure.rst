@@ -165,3 +165,80 @@ on 13 chains, and the four-state check passes.
 
 In the clone, outside the working tree, signoff found no ``../shared/lock``
 and reported the lock check N/A; signoff-H compared it and passed.
+
+Repair on the routed database
+-----------------------------
+
+signoff-H's three misses showed only on extracted parasitics, so they were
+mended after routing by a scripted stage (``flow/repair.tcl``, ``make
+repair``) that reads the routed database with an extraction of it
+(``flow/extract.tcl``), edits it locally and routes the touched nets again.
+
+The signal slew miss came from the router's topology, not from the estimate's
+length: one BUFx12f drives 90 loads in a 9 by 21 um box, which the placement
+estimate read at 135 ps and extraction at 371 ps at FF, with 112 ps of wire
+delay to the far loads, because the loads were strung in long chains on M2 and
+M3. Neither a slew margin in the routing stage's ``repair_design`` nor a fanout
+limit would have picked that net alone: 640 nets have over 50 loads and only
+three failed. The stage therefore splits the loads of every net over 300 ps at
+any corner by location between new BUFx6f buffers, up to 30 loads each.
+
+The clock-pin limit holds at TT, so the stage reads the typical libraries as
+a third corner. A clock leaf whose register pins read over 58 ps at TT gets a
+twin of its driver, a buffer or a clock gate of the same type fed from the same
+nets, for the half of its registers farther from it. Leaves that also feed tree
+cells are left alone and reported.
+
+For shift hold, the stage adds the shift constraints' minimum input delay on
+``rx_data`` (0 ps from the lane's mean clock arrival) to the functional ones,
+and puts one BUFx2 ahead of the D pin of each capture flop with less than 5 ps
+of hold.
+
+Only the new cells move in legalization (every other cell is locked around
+``detailed_placement``), the wires of the 103 touched nets are removed, and
+incremental global routing and detailed routing follow. repair-1 (on a copy of
+route-4, ``/var/cache/rua-build/runI``) and repair-2 (``make signoff`` in the
+clean clone) made the same edits, and the router ended with no violation after
+five iterations in 30 to 32 minutes:
+
+======================================  ======================================
+Edit                                    repair-1 and repair-2
+======================================  ======================================
+Signal nets split                       8 (33 to 107 loads, 304 to 370 ps)
+Clock leaves given a twin               2 (the packer slot 6 leaf, 60.5 ps at
+                                        TT; one directory row gate, 59.1 ps)
+Lane capture flops padded               32 (lane 2 and lane 3 rising-edge
+                                        flops, -1.4 to +4.6 ps)
+Buffers added                           57
+Router violations                       0
+======================================  ======================================
+
+The timing ECO then swapped 149 cells (221 on route-4 alone), and the worst
+setup path before it stayed at -31.0 ps while the TNS fell from -343.2 to
+-134.6 ps:
+
+===============================  ==============  ==================
+Figure                           route-4, eco-3  repair-2, eco-5
+===============================  ==============  ==================
+Setup SS, extracted, after ECO   +3.1 ps         +3.7 ps
+Hold FF, extracted               +2.1 ps         +2.2 ps
+Core clock, SS (final stage)     258.5-327.8     258.5-327.6
+Core skew, SS (final stage)      69.3 ps         69.1 ps
+Design area                      23,989 um2      23,996 um2
+===============================  ==============  ==================
+
+signoff-I (timing, clocks and electrical alone, on repair-1 with eco-4) passed
+all three groups: clock-pin slew 56.6 ps at TT, signal slew 296.8 ps at SS at
+worst (a one-load scan net that the stage did not touch), shift hold +9.1 ps at
+TT and +2.25 ps at FF, setup +3.7 ps at SS.
+
+``make signoff SIGNOFF_ARGS=--record`` at e5d0d6e in the clean clone rebuilt
+the extraction, repair-2, eco-5 and the final database and GDS from route-4,
+and the whole sign-off on them (signoff-J) gave SIGNOFF PASS, with the lock
+N/A in the clone. The scan shift simulation (scan-5, 13 chains), the
+four-state check (xcheck-3) and the own checks (own-5, 51 items) passed.
+signoff-K then ran the whole sign-off from the working tree on the clone's
+files, compared the lock and recorded its figures in ``runs/signoff.csv``:
+SIGNOFF PASS. The lane padding raised the data-minus-clock spread of lanes 2
+and 3 to 30.4 and 34.2 ps at SS (own-5), against 40 ps, since only the
+rising-edge flops got a buffer.
