@@ -129,6 +129,7 @@ own-5     e5d0d6e   own checks on eco-5     \-        \-        \-      \-      
                                                                                        SS
 signoff   ff37d59   whole sign-off on       +3.7      \-        +2.25   \-        0    SIGNOFF PASS, 28 pass, lock compared;
 -K                  eco-5                                                              recorded in runs/signoff.csv
+ci-7      c14be93   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 29 min 30 s
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

@@ -62,7 +62,7 @@ and [runs/excerpts/signoff-J_verdict.txt](runs/excerpts/signoff-J_verdict.txt).
 | Four-state reset check (Icarus) | no control output unknown after reset | none unknown in 2,000 ns | xcheck-3 (make signoff in the clone), e5d0d6e | met |
 | Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-K, ff37d59 | met |
 | Crossings | every crossing has a listed scheme | 4,151 crossings, 6 of 6 items | signoff-K, ff37d59 | met |
-| CI on a clean clone | passes | passes in CI_TIME | CI_RUN, CI_COMMIT | met |
+| CI on a clean clone | passes | passes in 29 min 30 s | ci-7, c14be93 | met |
 | `make signoff` from a clean clone | reaches GDS and a whole verdict | route-4, repair-2, eco-5, signoff-J: SIGNOFF PASS | mksig2, 68c4d5f to e5d0d6e | met |
 | Scan shift simulation on the final layout, 13 chains | every pattern arrives after its chain's length | all 13 chains pass, 259 s | scan-5, e5d0d6e | met |
 | Protocol models | no error, under 5 min each | messages 91 s, bank 281 s, no error | model-2, 850db8f | met |
