@@ -81,10 +81,10 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=rotation +seed=2",
-      "+test=credits +seed=3",
-      "+test=burst +seed=4",
+      "+test=packer +seed=3",
       "+test=combine +seed=5",
-      "+test=evict +seed=6",
+      "+test=evict +seed=303",
+      "+test=evict +seed=312",
       "+test=flush +seed=7",
       "+test=packets +seed=8",
       "+test=lanes +seed=9",

@@ -171,11 +171,11 @@ be met, and a medium one leaves a check or a margin short.
 .. |workload| replace:: bench run ``workload``
 .. |combine| replace:: bench run ``combine``
 .. |flush| replace:: bench run ``flush``
-.. |burst| replace:: bench run ``burst``
+.. |burst| replace:: bench run ``packer`` (burst part)
 .. |packets| replace:: bench run ``packets``
 .. |resets| replace:: bench run ``resets``
 .. |reset_access| replace:: bench run ``reset_access``
-.. |credits| replace:: bench run ``credits``
+.. |credits| replace:: bench run ``packer`` (credit part)
 .. |rotation| replace:: bench run ``rotation``
 .. |lanes| replace:: bench run ``lanes``
 .. |evict| replace:: bench run ``evict``

@@ -146,3 +146,60 @@ full-table figures come from one seed of a scratch test that is not part of the
 bench. The bench's check, which times from the acknowledge and compares only at
 the start of each ``STATUS`` read, missed overruns of up to 34 cycles on these
 seeds.
+
+Run flush-2
+-----------
+
+Run flush-2 was made on the working tree after commit 44356ec, with the RTL
+unchanged. The bench's flush check now follows the stated bound. Before the
+write of ``CTRL.FLUSH`` the bench counts, from its reference model, the records
+that the flush must send for each destination node. The evict run takes them
+from its model of the four tables, and the other runs from the keys whose
+records do not yet cover their accepted updates. From these counts it takes the
+most packets that the packet rules allow: a node's records in packets of eight,
+plus one packet closed before the write, plus one for each ``PACKET_TIMEOUT``
+that can pass during the flush, and one packet for each record when more than 16
+nodes wait or the timeout is short. The flush must then complete within 1,000
+cycles, or within 7 x (packets - 32) + 50 cycles where that is longer. The
+duration is still measured at the register port, from the acknowledge of the
+write to the request of the last ``STATUS`` read that shows ``FLUSH_BUSY``,
+which is never longer than the flush itself. No count is taken from the router
+port.
+
+The evict run on seeds 303 and 312 replaces seed 6 among the twelve listed
+runs. To keep within twelve, the ``credits`` and ``burst`` runs became parts of
+one run, ``packer``, which also holds the new packer capacity test.
+
+======  ========  ===============  ===============  =====  =====
+Seed    Entries   Packets allowed  Cycles measured  Bound  Bench
+        flushed   by the model
+======  ========  ===============  ===============  =====  =====
+303     216       216              1,050 to 1,250   1,338  pass
+312     216       216              1,050 to 1,250   1,338  pass
+======  ========  ===============  ===============  =====  =====
+
+With ``PACKET_TIMEOUT`` at 8, the model can't tell which records share a
+packet, so it allows 216 packets where the design closed 186 and 191. The
+check is therefore 210 and 175 cycles looser on these seeds than the bound
+for the packets actually sent (1,128 and 1,163 cycles). All twelve listed runs
+pass in sign-off (``--only lock,design,bench,coverage,mutants``), so the open
+item for these seeds is closed.
+
+A scratch copy of the bench, built outside the checkout, subtracted a number
+of cycles given on the command line from the bound. Made 100 cycles tighter,
+the bound on seed 303 was 1,238 and the run still passed, because of the
+looser packet count above. Made 300 cycles tighter, it failed as it should::
+
+    cycle 20145: flush 1: between 1050 and 1250 cycles, bound 1038 for at most 216 packets
+    ERROR: cycle 20145: STATUS.FLUSH_BUSY still set 1050 cycles after the flush command, bound 1038 for at most 216 packets
+    BENCH FAIL
+
+Not checked: the count for runs with dropped updates (the ``packer`` run's
+credit part) also takes in the dropped updates, so its bound there is loose
+(3,809 cycles for at most 569 packets). Updates that a run offers without
+accounting them (hot keys, probes) are left out of the count. Flushes with
+credits withheld are timed but not held to the bound, as the specification
+gives it only when credits are returned. Because ``STATUS`` is read about
+every 200 cycles and the write is acknowledged about 46 cycles after it
+reaches the core, the measured time can fall short of the flush by up to
+about 250 cycles, so only larger overruns are caught.

@@ -165,6 +165,12 @@ module rua_tb;
             "rotation":      test_workload(1);
             "credits":       test_credits();
             "burst":         test_burst();
+            "capacity":      test_capacity();
+            "packer":        begin
+                                 test_credits();
+                                 test_burst();
+                                 test_capacity();
+                             end
             "combine":       test_combine();
             "evict":         test_evict();
             "flush":         test_flush();

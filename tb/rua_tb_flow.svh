@@ -5,13 +5,24 @@
     localparam int CFG_RESET_CYCLES = 8;
     localparam int LOCK_CYCLES = 200;
     localparam int FLUSH_CYCLES = 1000;
+    localparam int FLUSH_DESCRIPTORS = 32;
+    localparam int FLUSH_MARGIN_CYCLES = 50;
+    localparam int FLUSH_ABORT_CYCLES = 20000;
 
     longint core_release_cycle = 0;
     longint expected_drops = 0;
+    int     flush_count = 0;
 
     // Hold all three resets from time zero, then release the lanes, the
     // core and the register port in turn
+    bit powered = 1'b0;
+
     task automatic power_on();
+        if (powered) begin
+            restart();
+            return;
+        end
+        powered = 1'b1;
         #(real'(CFG_RESET_CYCLES + 2) * cfg_period_ns + real'(random_below(1000)) / 100.0);
         rx_rst_n = 1'b1;
         #(5.0 + real'(random_below(20000)) / 1000.0);
@@ -21,6 +32,15 @@
         cfg_rst_n = 1'b1;
         wait_cycles(8);
         note("resets released");
+    endtask
+
+    // Start the next part of a run from a core reset
+    task automatic restart();
+        wait_router_quiet(16);
+        note("core reset before the next part");
+        pulse_core_reset();
+        core_reset_seen();
+        wait_cycles(8);
     endtask
 
     // Load the router's buffer depth once its port is empty
@@ -61,26 +81,120 @@
         align();
     endtask
 
-    // Flush every table and wait for FLUSH_BUSY to clear
-    task automatic flush_and_wait();
-        logic [31:0] status;
-        longint      start;
-        longint      read_start;
+    // Records that the flush must send, by destination node. The evict run
+    // knows each table exactly; other runs count every key and operation
+    // whose records may not yet cover its updates. Min, max and OR updates
+    // can leave a value unchanged, so those keys count while they have had
+    // fewer records than updates.
+    bit     flush_model_exact = 1'b0;
+    int     flush_node_records [int];
+    longint flush_write_request;
+    longint flush_write_ack;
+
+    function automatic void flush_records(ref int records [int]);
+        logic [41:0] index;
+        int          node;
+        bit          pending;
+        records.delete();
+        if (flush_model_exact) begin
+            table_records(records);
+            return;
+        end
+        foreach (expected_table.expected[index]) begin
+            pending = !expected_table.delivered.exists(index)
+                      || expected_table.delivered[index] !== expected_table.expected[index]
+                      || (index[41:40] != OP_ADD && expected_table.records[index] < expected_table.updates[index]);
+            if (pending) begin
+                node = int'(index[39:30]);
+                records[node] = records.exists(node) ? records[node] + 1 : 1;
+            end
+        end
+    endfunction
+
+    // Most packets the flush can close. A node's records fill packets of
+    // eight, plus one packet closed before the write, plus one for each
+    // packet timeout that can pass while the flush runs. More than sixteen
+    // nodes, or a timeout short against the flush, give one packet a record.
+    function automatic int flush_packets(ref int records [int], input longint flush_cycles);
+        int packets;
+        int node_packets;
+        packets = 0;
+        foreach (records[node]) begin
+            node_packets = (records[node] + RECORDS_PER_PACKET - 1) / RECORDS_PER_PACKET + 1;
+            if (packet_timeout_value != 0) begin
+                node_packets += int'(flush_cycles / longint'(packet_timeout_value)) + 1;
+            end
+            if (records.num() > 16 || node_packets > records[node]) begin
+                node_packets = records[node];
+            end
+            packets += node_packets;
+        end
+        return packets;
+    endfunction
+
+    // Stated flush time for a number of packets
+    function automatic longint flush_bound(int packets);
+        longint limited;
+        limited = longint'(FLITS_PER_PACKET) * longint'(packets - FLUSH_DESCRIPTORS) + FLUSH_MARGIN_CYCLES;
+        return (limited > FLUSH_CYCLES) ? limited : FLUSH_CYCLES;
+    endfunction
+
+    // Write CTRL.FLUSH, counting the records it must send beforehand
+    task automatic flush_command();
+        flush_records(flush_node_records);
         reg_write(REG_CTRL, ctrl_value | CTRL_FLUSH);
-        start = access_ack_cycle;
+        flush_write_request = access_request_cycle;
+        flush_write_ack = access_ack_cycle;
+    endtask
+
+    task automatic flush_and_wait(bit credits_flow = 1'b1);
+        flush_command();
+        flush_complete(credits_flow);
+    endtask
+
+    // Wait for FLUSH_BUSY to clear. The write is performed before its
+    // acknowledge and a read after its request, so the flush has lasted at
+    // least from the write's acknowledge to the request of the last read
+    // that saw FLUSH_BUSY. That time is held to the bound for the packets
+    // the model allows, unless credits were withheld.
+    task automatic flush_complete(bit credits_flow);
+        logic [31:0] status;
+        longint      write_request;
+        longint      write_ack;
+        longint      busy_request;
+        longint      shortest;
+        longint      longest;
+        longint      bound;
+        int          packets;
+        write_request = flush_write_request;
+        write_ack = flush_write_ack;
+        busy_request = write_ack;
+
+        // Poll STATUS until the flush completes
         do begin
-            read_start = cycle;
             reg_read(REG_STATUS, status);
-            if (status[2] === 1'b1 && read_start - start > FLUSH_CYCLES) begin
-                fail($sformatf("STATUS.FLUSH_BUSY still set %0d cycles after the flush command", read_start - start));
-                while (status[2] === 1'b1 && cycle - start < 20000) begin
-                    reg_read(REG_STATUS, status);
-                end
-                if (status[2] === 1'b1) begin
-                    abort_run("flush never completes");
+            if (status[2] === 1'b1) begin
+                busy_request = access_request_cycle;
+                if (cycle - write_ack > FLUSH_ABORT_CYCLES) begin
+                    abort_run($sformatf("flush never completes, STATUS.FLUSH_BUSY set %0d cycles after the write",
+                                        cycle - write_ack));
                 end
             end
         end while (status[2] === 1'b1);
+
+        // Hold the shortest duration to the bound
+        shortest = busy_request - write_ack;
+        longest = access_ack_cycle - write_request;
+        packets = flush_packets(flush_node_records, longest);
+        bound = flush_bound(packets);
+        flush_count++;
+        note($sformatf("flush %0d: between %0d and %0d cycles, bound %0d for at most %0d packets",
+                       flush_count, shortest, longest, bound, packets));
+        if (credits_flow) begin
+            check(shortest <= bound,
+                  $sformatf("STATUS.FLUSH_BUSY still set %0d cycles after the flush command, bound %0d for at most %0d packets",
+                            shortest, bound, packets));
+        end
     endtask
 
     // Send what is queued, flush, and wait for the router port to empty

@@ -5,7 +5,14 @@
     int          cfg_reset_count = 0;
     bit          requester_reset = 1'b1;
     logic [31:0] ctrl_value = '0;
+    longint      access_request_cycle;
     longint      access_ack_cycle;
+    int          packet_timeout_value = 256;
+
+    // A core reset restores PACKET_TIMEOUT
+    always @(negedge core_rst_n) begin
+        packet_timeout_value = 256;
+    end
 
     always @(negedge cfg_rst_n) begin
         cfg_reset_count++;
@@ -56,6 +63,7 @@
             cfg_addr <= request_addr;
             cfg_wdata <= request_wdata;
             cfg_req <= 1'b1;
+            access_request_cycle = cycle;
 
             // Wait for the acknowledge
             waited = 0;
@@ -128,6 +136,9 @@
         logic [31:0] unused;
         bit done;
         reg_access(1'b1, addr, data, unused, done);
+        if (done && addr == REG_PACKET_TIMEOUT) begin
+            packet_timeout_value = int'(data[15:0]);
+        end
         if (!done) begin
             fail($sformatf("write of %h abandoned", addr));
         end

@@ -6,6 +6,7 @@
     int           router_occupancy = 0;
     longint       credit_due [$];
     bit           credit_hold = 1'b0;
+    int           credit_allowance = 0;
     bit           credit_force = 1'b0;
     int           expected_link_id = 0;
 
@@ -104,8 +105,11 @@
         if (core_rst_n !== 1'b1) begin
             router_reset();
         end else begin
-            if (!credit_hold && credit_due.size() != 0 && credit_due[0] <= cycle) begin
+            if ((!credit_hold || credit_allowance > 0) && credit_due.size() != 0 && credit_due[0] <= cycle) begin
                 void'(credit_due.pop_front());
+                if (credit_hold) begin
+                    credit_allowance--;
+                end
                 router_occupancy--;
                 credit_now = 1'b1;
             end

@@ -17,6 +17,17 @@
         return offer_cycle + longint'(lookup_latency) - tick_origin;
     endfunction
 
+    // Entries of the model's tables by destination node
+    function automatic void table_records(ref int records [int]);
+        int node;
+        foreach (model.valid[slot]) begin
+            if (model.valid[slot]) begin
+                node = int'(model.key[slot][39:30]);
+                records[node] = records.exists(node) ? records[node] + 1 : 1;
+            end
+        end
+    endfunction
+
     // Offer in the middle of a tick, so that updates sent together share it
     task automatic wait_mid_tick();
         while ((cycle + 2 + longint'(lookup_latency) - tick_origin) % TICK_CYCLES != 28) begin
@@ -372,6 +383,9 @@
 
         record_logging = 1'b0;
         sender.offer_logging = 1'b0;
+        note($sformatf("final flush of %0d entries", model.occupancy()));
+        flush_model_exact = 1'b1;
         drain();
+        flush_model_exact = 1'b0;
         check_accounting(1'b1, 0);
     endtask
