@@ -3,7 +3,7 @@
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # Threads for every tool, pinned because the machine is shared
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # Design
 export DESIGN_NAME     = rua
