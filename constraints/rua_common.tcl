@@ -41,7 +41,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Lane FIFOs into the core domain
 # Write pointers cross as Gray code through two-flop synchronizers, and the
 # FIFO words are read only after the pointer that covers them has crossed, so
-# the bound is the core period and hold is not a constraint.
+# the bound is one functional core period (1 ns, also in shift mode) and hold
+# is not a constraint.
 foreach lane $lanes {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
@@ -49,8 +50,8 @@ foreach lane $lanes {
 
 # Register port handshake
 # Request fields and read data are held stable while the request and the
-# acknowledge cross through synchronizers, so the bound is one core period and
-# hold is not a constraint.
+# acknowledge cross through synchronizers, so the bound is one functional core
+# period (1 ns, also in shift mode) and hold is not a constraint.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
@@ -58,7 +59,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # Asynchronous resets
 # The resets are asserted asynchronously and released through a synchronizer
-# in every domain, so they are bounded to one core period with no hold check.
+# in every domain, so they are bounded to one functional core period (1 ns,
+# also in shift mode) with no hold check.
 set reset_ports [get_ports {core_rst_n rx_rst_n cfg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

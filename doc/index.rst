@@ -16,4 +16,5 @@ built in ASAP7 at 1.0 GHz.
    bank
    packer
    integration
+   exceptions
    design_review

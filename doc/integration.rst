@@ -2,10 +2,81 @@ Skalica-RUA integration notes
 =============================
 
 One ``rua`` block serves each compute-die link, four per chiplet. You receive
-it as a hard block (see Hand-off views) and connect it to the link PHY on its
-west edge, to the router on its east edge, and to the management block and
+it as a hard block of 155.304 x 232.740 um and connect it to the link PHY on
+its west edge, to the router on its east edge, and to the management block and
 the chiplet PLL on its south edge. Ports, formats and registers are specified
-in :doc:`interface`, and the implementation in :doc:`plan`.
+in :doc:`interface`, and the implementation in :doc:`plan`. The timing
+exceptions and their reasons are in :doc:`exceptions`.
+
+Figures on this page come from the final layout eco-5 on repair-2, measured by
+the project's own checks (own-5) and by sign-off (signoff-K). They are
+replaced when a later run is recorded in ``runs/``.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final database into
+``$(BUILD_DIR)/views/`` and then checks them against the layout. It runs nine
+OpenROAD sessions of four threads one after another, most of which read the
+extracted parasitics, so expect about half an hour.
+
+=============================  ===========================================================================
+File                           Contents
+=============================  ===========================================================================
+``rua.gds``                    the final layout, a copy of the flow's stream
+``rua.v``                      final netlist without the physical-only cells (fill, decap, well taps), for
+                               timing, simulation and equivalence; tie cells are kept
+``rua_physical.v``             every instance with its ``VDD`` and ``VSS`` pins, for LVS
+``rua.lef``                    abstract: outline, signal pins on their edges and layers, the ``VDD`` and
+                               ``VSS`` straps on M7 as supply pins, and obstructions over the whole
+                               outline on M1 to M7 less the pins and their spacing
+``rua.spef``                   extracted parasitics; the kit has one set of extraction rules, so this one
+                               file serves SS, TT and FF, as it does at sign-off
+``rua_func.sdc``,              the constraints of each mode as written from the final layout, with the
+``rua_shift.sdc``              port budgets resolved to reference pins; no comments
+``constraints/``               the source constraints, with the reason for every exception; they need
+                               the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``
+``rua_func_model.sdc``         ``rua_func.sdc`` without the driving cell on the clock ports, from which
+                               the Liberty models are written
+``rua_func_ss.lib``,           timing models of the functional mode, each written in a session with
+``rua_func_ff.lib``            only its corner loaded
+``rua_lane_report.txt``        setup and hold slack of every lane capture flop by lane and edge at SS and
+                               FF, and each lane's skew against 40 ps
+``check_views.txt``            the check of the views against the RTL ports and the layout
+=============================  ===========================================================================
+
+The Liberty models hold setup and hold at the clocked inputs and
+clock-to-output at the outputs, measured from each clock pin with the
+block's own tree included. They leave out the 5% derates and the clock
+uncertainty, which your chip-level constraints apply, and they leave out the
+driving cell of the clock ports, whose delay belongs to your clock tree. The
+data inputs keep the specification's ``BUFx4_ASAP7_75t_L`` driver, so an
+input arc counts that driver's delay into the pin even where your own netlist
+drives the pin. On eco-5 that makes setup 3 to 6 ps larger and hold 3 to 6 ps
+smaller at SS than at a bare pin, so leave that much hold margin at the chip's
+lane, credit and register inputs. Arcs that pass through a register file
+macro rest on its typical-only view.
+
+The register file macros have no layout, so ``rua.gds`` holds them as empty
+cells. Merge their layout at chip level, or treat them as black boxes there as
+sign-off does.
+
+``make views`` ends with ``scripts/check_views.py``. It holds the LEF,
+Liberty and both netlists to the ports of ``rtl/rua.sv`` (names, directions
+and widths), every LEF pin to the placed pin in the database (layer and
+shape) and to its planned edge, the supply pins to M7, and the obstructions to
+M1 to M7. It compares each Liberty setup, hold and clock-to-output arc at the
+lane, router and register pins with flat timing of the layout at the same
+corner, within 3 ps. ``make views-selftest`` runs it on the faulty views of
+``tests/cases/views``, each of which must fail.
+
+Pins
+----
+
+Signal pins lie on the west, south and east edges, none on the north edge.
+The supply pins are the block's M7 straps, where the chiplet grid lands.
+
+.. include:: integration_pins.inc
 
 Clocks
 ------
@@ -25,28 +96,93 @@ FIFOs have no skip words, so any frequency offset makes a FIFO overflow or
 underflow, which drops lock. Each clock is otherwise asynchronous to every
 other, and the block synchronizes every crossing itself.
 
-The router's input stage must run on ``core_clk`` from the same PLL. The
-router port is timed from the mean arrival of ``core_clk`` inside the block,
-with 650 ps left for the router's side in both directions, so any difference
-between that arrival and the router's own clock arrival comes out of the
-router's 650 ps. The block's insertion delay is at most 350 ps, and the
-hand-off Liberty gives the measured figure. In scan shift every clock port is driven by the tester at
-5 ns.
+Insertion delay, from the clock pin to the clock pins of the block's
+registers and, for ``core_clk``, of the macros, in ps:
 
-Resets
-------
+=====================  ===================================  ======  ======  ======  =========
+Clock                  Figure                               SS      TT      FF      Run
+=====================  ===================================  ======  ======  ======  =========
+``core_clk``           latest sink                          327.6   260.3   224.9   own-5
+``core_clk``           skew over all sinks                  69.1    58.6    53.9    own-5
+``core_clk``           mean arrival, registers              279.7   218.8   185.9   signoff-K
+``rx_clk0``            latest capture flop                  84.9                    own-5
+``rx_clk1``            latest capture flop                  80.7                    own-5
+``rx_clk2``            latest capture flop                  79.7                    own-5
+``rx_clk3``            latest capture flop                  80.0                    own-5
+``rx_clk0``            mean arrival, all lane registers     112.0   84.4    69.4    signoff-K
+``rx_clk1``            mean arrival, all lane registers     102.7   78.3    64.8    signoff-K
+``rx_clk2``            mean arrival, all lane registers     95.3    72.4    59.7    signoff-K
+``rx_clk3``            mean arrival, all lane registers     89.5    68.0    56.1    signoff-K
+``cfg_clk``            mean arrival                         57.7    44.7    37.4    signoff-K
+=====================  ===================================  ======  ======  ======  =========
 
-All three resets are active low and may be asserted at any time. Each one is
-synchronized inside the block, in assertion as well as release, so you need
-not time them against any clock. Their minimum lengths and their effects are
-given in the interface's *Resets* section. Every clock that a reset reaches
-must run while it is asserted.
+The router and register port budgets count from the mean arrival of their
+clock, so any difference between that arrival and the arrival at the far
+side's flops comes out of the far side's share.
 
-Note that ``core_rst_n`` also reaches the lane FIFO write halves, which run on
-the lane clocks. If the PHY's forwarded clocks do not run yet, a core reset
-alone leaves those halves untouched. Keep ``rx_rst_n`` asserted until the lane
-clocks have run for at least its minimum length, and the lanes are reset
-whatever the order.
+Lane pins
+---------
+
+Each lane's data is captured at the pins on both edges of its own
+``rx_clk``, and the specification gives the PHY a window of 150 ps before and
+after every edge at the pins. The block needs less. The table gives the part of
+that window in which each bit must be stable at the pins, taken from the
+worst capture flop of each lane in the lane report of own-5, with the 20 ps
+setup and 8 ps hold uncertainty and the 5% derates included. A negative
+figure before the edge means that the bit may still change after the edge.
+
+======  ==========================  ==========================
+Lane    SS: before / after (ps)     FF: before / after (ps)
+======  ==========================  ==========================
+0       -12.0 / 108.1               2.2 / 64.8
+1       -8.0 / 102.5                3.5 / 60.6
+2       14.3 / 101.9                15.5 / 59.9
+3       17.3 / 103.6                16.4 / 63.2
+======  ==========================  ==========================
+
+The PHY must therefore hold every bit from 17.3 ps before to 108.1 ps after
+each edge at the pins. Without uncertainty and derates, the Liberty models
+ask a setup time of -27.6 to 2.9 ps and a hold time of 28.4 to 78.9 ps at SS
+from the lane data pins. The margins against the specification's window are
+the lane report's worst slacks, 132.7 ps of setup and 41.9 ps of hold. Lane
+skew, the spread of data arrival minus clock arrival over a lane's 32 capture
+flops, is at most 34.2 ps (lane 3 at SS) against the specification's 40 ps.
+
+Router port
+-----------
+
+The router port is timed from the mean arrival of ``core_clk`` inside the
+block, and leaves 650 ps of each cycle to the router's side in both
+directions: ``rtr_valid``, ``rtr_head`` and ``rtr_data`` have a 650 ps output
+delay, and ``rtr_credit`` a 650 ps input delay, each with a minimum of 0. The
+outputs leave the flit register at the east pins, and ``rtr_credit`` enters a
+flop at its pin. The router's input stage must run on ``core_clk`` from the
+same PLL, with its own clock arrival close to the block's mean arrival.
+
+The Liberty models give the port's timing from the ``core_clk`` pin, with the
+block's clock tree included, into the specification's 5 fF load and without
+derates or uncertainty, in ps:
+
+==============================  ==============  ==============
+Arc                             SS              FF
+==============================  ==============  ==============
+``rtr_data`` clock to output    410.8 to 455.8  269.2 to 290.2
+``rtr_valid``, ``rtr_head``     377.5           241.8
+``rtr_credit`` setup            -90.8           -95.5
+``rtr_credit`` hold             135.7           117.6
+==============================  ==============  ==============
+
+Note that ``rtr_credit`` must stay stable for 135.7 ps after the ``core_clk``
+edge at the block's pin at SS. The router meets that by launching the credit
+from a flop on its own tree, whose arrival is near the block's mean arrival
+(279.7 ps at SS).
+
+Each flit uses one credit, and each cycle with ``rtr_credit`` high returns
+one. The credit loop is about nine cycles when the router returns a credit
+four cycles after a flit reaches it, and the port sends in every cycle only
+while there are at least as many credits as cycles in the loop. Load
+``CREDIT`` with the router's buffer depth. The throughput workload uses 12
+(see the plan's *Throughput budget*).
 
 The router's input port for this link must be reset with ``core_rst_n``:
 asserted no later and released no earlier. A core reset cuts a packet in
@@ -54,6 +190,43 @@ flight and sets the block's credit count to zero, and only a router port that
 was reset with it is empty and agrees with that count. Credits returned while
 the core is in reset are ignored. After reset the block holds no credits and
 sends nothing until you load ``CREDIT``.
+
+Register port
+-------------
+
+The register port is the four-phase handshake of the interface's *Register
+port* section, on ``cfg_clk``. Inputs have a 4.5 ns input delay and outputs a
+4.5 ns output delay from the mean arrival of ``cfg_clk``, each with a minimum
+of 0. ``cfg_ack`` and ``cfg_rdata`` leave ``cfg_clk`` flops, 180.3 to
+247.6 ps after the ``cfg_clk`` edge at the pin at SS and 99.3 to 131.2 ps at
+FF in the Liberty models. The inputs need at most 123.0 ps of setup at SS and
+9.8 ps of hold at FF. An access takes about 8 ``cfg_clk`` cycles from request
+to acknowledge. The request fields
+must stay stable until ``cfg_ack`` rises, because the block samples them in
+the core domain after the request has crossed.
+
+Resets
+------
+
+All three resets are active low and may be asserted at any time. Each one is
+synchronized inside the block, in assertion as well as release, so you need
+not time them against any clock. Every clock that a reset reaches must run
+while it is asserted.
+
+==============  ======================================
+Reset           Minimum assertion
+==============  ======================================
+``core_rst_n``  16 ``core_clk`` cycles
+``rx_rst_n``    16 cycles of every ``rx_clk``
+``cfg_rst_n``   8 ``cfg_clk`` cycles
+==============  ======================================
+
+Their effects are given in the interface's *Resets* section. Note that
+``core_rst_n`` also reaches the lane FIFO write halves, which run on the lane
+clocks. If the PHY's forwarded clocks do not run yet, a core reset alone
+leaves those halves untouched. Keep ``rx_rst_n`` asserted until the lane
+clocks have run for at least its minimum length, and the lanes are reset
+whatever the order.
 
 A ``cfg_rst_n`` alone abandons a register access in progress (it is then
 performed once or not at all) and keeps every register's value. An
@@ -73,7 +246,7 @@ Bring-up
    * - 1
      - Assert ``core_rst_n``, ``rx_rst_n``, ``cfg_rst_n`` and the router
        port's reset, with ``core_clk`` and ``cfg_clk`` running.
-     - the interface's minimum for each reset
+     - the minimum of each reset
    * - 2
      - Release ``cfg_rst_n``, and ``core_rst_n`` with the router port's
        reset, in either order.
@@ -83,9 +256,7 @@ Bring-up
        its minimum, then release it.
      - 16 cycles of every ``rx_clk``
    * - 4
-     - Write the router's buffer depth (1 to 63) into ``CREDIT``. Full rate
-       needs at least one credit per cycle of the credit loop, about 9.
-       The throughput workload uses 12.
+     - Write the router's buffer depth (1 to 63) into ``CREDIT``.
      - router input port empty
    * - 5
      - Write ``TABLE_TIMEOUT`` and ``PACKET_TIMEOUT``.
@@ -110,13 +281,12 @@ flight, which after step 2 is always true until the first lock.
 for 16 nodes), because every packet is seven flits whatever its record count,
 and a shorter timeout leaves the router port short of capacity. The block
 keeps only 16 packets open, so the full rate holds for up to 16 active
-destination nodes (see the plan's *Throughput budget*). The reset value of
-256 cycles suits that.
+destination nodes. The reset value of 256 cycles suits that.
 
 Before you stop a link, write ``CTRL`` with FLUSH set and wait until
 ``STATUS.FLUSH_BUSY`` clears. The tables are then empty and every open packet
-has entered the send queue. A flush completes within 1,000 cycles while the
-router returns credits.
+has entered the send queue. The interface's *Ageing and flush* section gives
+the time that a flush takes.
 
 Training pattern
 ----------------
@@ -133,47 +303,83 @@ sections.
   traffic.
 * A lane-to-lane skew of at most 4 link cycles at the block's pins, counting
   the PHY and the package.
-* Every bit valid from 150 ps before to 150 ps after its edge at the pins.
 * The pattern until software has seen ``STATUS.LOCKED``, and no valid update
   before that. Updates sent during the search are lost.
 
 A lane error drops lock at once and is held in ``LANE_ERROR``. The sender must
 then return to the training pattern while software aligns again.
 
+Scan
+----
+
+The block has 13 scan chains, numbered as in the interface's *Ports* section.
+Each chain has one clock, and its flops are ASAP7 scan flops whose ``QN``
+drives the next flop's scan input, so every stage inverts the data. A chain of
+odd length therefore shifts out the inverse of what was shifted in.
+
+======  =======================  ======  ===================================================  ========
+Chain   Clock                    Flops   Order                                                Output
+======  =======================  ======  ===================================================  ========
+0       ``core_clk``             3,197   free-running flops, by placement                     inverted
+1-5     ``core_clk``             3,198   free-running flops, by placement                     true
+6-7     ``core_clk``             2,256   flops behind clock gates of more than 20 registers   true
+8-11    ``rx_clk0..3`` in turn   587     16 falling-edge capture flops first, then 571        inverted
+                                         rising-edge flops
+12      ``cfg_clk``              80      by placement                                         true
+======  =======================  ======  ===================================================  ========
+
+The lengths and the order were traced on the final database (the scan shift
+simulation's chain trace, on eco-5). The 16 flops of the eight reset
+synchronizers are on no chain.
+
+To shift, hold ``scan_en`` high and the three resets high, and drive every
+clock port from the tester at 5 ns. Every port is timed against its own chain's
+clock with 2 ns (40% of the period) each way, so apply ``scan_in`` and sample
+``scan_out`` within that budget of the clock edge. A lane chain takes
+``scan_in`` on the falling edge of its ``rx_clk`` and changes ``scan_out`` on
+the rising edge. Loading every chain takes 3,198 shift cycles, the length of
+the longest. Every clock gate takes ``scan_en`` on its test enable, so in
+shift it is open and its registers shift with the rest. ``scan_en`` must be
+low in functional mode.
+
 Power
 -----
 
-The block's supply pins are its M7 straps, and the chiplet grid lands on
-them. The static IR drop limit of 3% per rail is the block's own share, from
-those pins down. The drop in the chiplet grid up to the pins adds to it and
-must be budgeted at chip level. The block's power at the workload is about
-110 mW (est.), of which the ten macros are about 46 mW. The macro figures
-rest on a typical-only model.
+The block's supply pins are its M7 straps, fifteen ``VDD`` and fifteen ``VSS``
+straps 0.544 um wide at a pitch of 10.8 um, and the chiplet grid lands on
+them. Sign-off measured the following at the throughput workload (signoff-K,
+at TT):
 
-Hand-off views
---------------
+================================  ========================================
+Figure                            Value
+================================  ========================================
+power                             94.6 mW (est.)
+of which the ten macros           41.4 mW (est.), including 2.5 mW each
+                                  that the specification adds
+of which clock                    21.2 mW
+leakage                           1.7 mW
+static IR drop, worst rail        0.67% (4.7 mV), about a fifth of the 3%
+================================  ========================================
 
-The Makefile builds these views from the final routed database.
+The specification's 3% per rail is the block's own share, from its M7 pins
+down. The drop in the chiplet grid up to the pins adds to it and must be
+budgeted at chip level.
 
-============  ===================================================================  =====================================
-View          Contents                                                             Use
-============  ===================================================================  =====================================
-GDS           full layout                                                          chip assembly, DRC and LVS
-LEF           outline, pins and their layers, M7 supply straps, obstructions       chip floorplan and routing
-              on M1 to M7
-Liberty       timing model of the ports at SS and FF in functional mode              chip timing
-netlist       final Verilog with scan chains stitched                              chip netlist, LVS, equivalence
-SPEF          extracted parasitics                                                 chip timing with the netlist
-SDC           constraints for the func and shift modes, a written reason for       chip timing budgets
-              every exception
-lane report   setup and hold slack for every capture flop by lane and edge at      link sign-off
-              SS and FF, and each lane's skew against 40 ps
-============  ===================================================================  =====================================
+What rests on estimates
+-----------------------
 
-The block routes signals up to M7, so nothing of the chip may route over it.
-Timing figures that involve the macros rest on their typical-only model and
-are estimates.
+The register file macros (``fakeregfile_128x64``) have a typical view only
+and no layout. Every figure that involves them is an estimate:
 
-In scan, the 13 chains are numbered as in the interface's *Ports* section and
-shift at 200 MHz with ``scan_en`` high. Each chain has one clock, so drive all
-clocks in shift. ``scan_en`` must be low in functional mode.
+* Timing through a macro carries a 10% derate each way on top of the 5% on
+  every cell, at SS and FF alike. This covers the read paths into the bank
+  pipeline and the packer's row read into the flit register. No port arc of
+  the Liberty models passes through a macro, since every port meets a flop at
+  its pin, so the chip's view of the block does not depend on the estimate.
+* Macro power is the Liberty's figure plus the specification's 2.5 mW each,
+  so the power and the IR drop above are estimates.
+* The GDS holds the macros as empty cells, and LVS took them as their LEF
+  pins.
+
+The power figures also rest on an activity from a simulation without cell
+delays, which leaves out glitch power.
