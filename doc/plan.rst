@@ -7,15 +7,16 @@ forwarded-clock lanes, combines updates to the same key and operation in four
 hash-table banks, and sends evicted and aged entries to the router as
 seven-flit packets of up to eight records. It is one flat block in ASAP7 at
 1.0 GHz with ten ``fakeregfile_128x64`` two-port macros (8.36 x 33.6 um,
-275 um\ :sup:`2`, pins on one long edge on M4) and about 50,000 cells.
+275 um\ :sup:`2`, pins on one long edge on M4) and about 128,600 cells (see
+Size below).
 
 Ports, formats, registers and the reset contract are specified in
 :doc:`interface` and are not repeated here.
 
-Two kinds of figure on this page are estimates and are marked (est.). Cell
-counts, areas, band widths and the outline will be replaced by those of the
-first synthesis. The macro has a typical-only Liberty model, so every figure
-that rests on its timing or power remains an estimate after sign-off as well.
+Figures marked (est.) are the first estimates. The cell counts are now those
+of synthesis, and the outline is frozen (see Floorplan). The macro has a
+typical-only Liberty model, so every figure that rests on its timing or power
+remains an estimate after sign-off as well.
 
 Data flow
 ---------
@@ -40,48 +41,68 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 50 12
+   :widths: 16 22 44 9 9
 
    * - Unit
      - Module
      - Contents
      - Cells (est.)
+     - Cells
    * - Lane receiver x4
      - ``rua_lane_rx``
      - 16 rising- and 16 falling-edge capture flops, 32-bit resample
        register, write half of a 16 x 32 FIFO with a Gray write pointer
      - 4 x 1,150
+     - 4 x 2,384
    * - Aligner
      - ``rua_align``
      - FIFO read halves, pointer synchronizers, marker search and deskew,
        parity, sequence and occupancy checks, update register
      - 1,500
+     - 5,296
    * - Dispatch
      - ``rua_dispatch``
-     - hash, four queues of ``QUEUE_DEPTH`` entries (4), drop and accept
+     - hash, four queues of ``QUEUE_DEPTH`` entries (3), drop and accept
        events
      - 5,000
+     - 6,917
    * - Combine bank x4
      - ``rua_bank``, ``rua_bank_dir``, ``rua_merge``
      - directory of 128 slots (valid, fingerprint, coarse age), L, P, M and
        W stages, merge ALU, scrubber, key macro and value macro
      - 4 x 7,000
+     - 70,760
    * - Packer
      - ``rua_packer``
      - four victim FIFOs of ``VICTIM_DEPTH`` entries (8), round-robin
        intake, free-row list, packet descriptors, send queue, flit register,
        credit counter, two row macros
      - 8,000
+     - 31,248
    * - Registers
      - ``rua_regs``, ``rua_cfg_cdc``
      - control and status registers, counters, register-port handshake
      - 2,900
+     - 4,748
    * - Wrappers
      - ``rua_sram_2p``, ``rua_clock_gate``, ``rua_sync``,
        ``rua_reset_sync``
      - macro with a clock gate per port, clock gate, two-flop synchronizer,
        reset synchronizer
      - counted above
+     - counted above
+
+The first estimate was about 50,000 cells. The first synthesis
+(synth-1, ``QUEUE_DEPTH`` 4) gave 129,530, and with the queues at three
+entries, the smallest depth that holds the workload
+(see ``runs/queue_depth.rst``), the plan is about 128,600 cells: 128,577 in
+synth-4 by the table above, with the top level's 72 cells. The difference
+from the estimate is function, not waste. The estimate sized each bank's
+directory and pipeline at 7,000 cells, where the 128 directory slots with
+their fingerprints, ages and probe window take 10,570 alone, and it sized the
+packer at 8,000, where the four victim FIFOs of eight entries and the
+32 packet descriptors take most of its 31,248. Sequential cells are about a
+fifth of the count.
 
 Sizes
 -----
@@ -444,13 +465,18 @@ above are for LVT, so only a few paths should need SLVT.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle with its long edges east and west. It is
-sized from the synthesized area *A* (cells and macros) at the specification's
-54% starting utilization. The core area is *A*/0.54, and with a height of 1.5
-times the width, the width is the square root of *A*/(0.54 x 1.5). The plan's
-estimate takes 50,000 cells at a mean of 0.163 um\ :sup:`2` and ten macros of
-275.2 um\ :sup:`2`: *A* = 8,150 + 2,752 = 10,902 um\ :sup:`2`, a core of
-20,189 um\ :sup:`2`, and an outline of about 116 um wide by 174 um tall (est.).
+The outline is frozen at 155.304 um wide by 232.740 um tall
+(36,145 um\ :sup:`2`), a 3:2 rectangle with its long edges east and west,
+and the floorplan script takes these figures as they are. They were derived
+from the synthesized area *A* of cells and macros at the specification's 54%
+starting utilization. With the synthesis buffers removed, *A* is
+19,297.5 um\ :sup:`2` (118,179 cells and ten macros of 275.2 um\ :sup:`2`),
+so the core needs *A*/0.54 = 35,736 um\ :sup:`2`. The core keeps a margin of
+two rows (0.54 um) inside the die on every side, and the die was solved so
+that the outline itself is 3:2, with the width rounded to four sites and the
+height to two rows. The core is 154.224 x 231.660 um and starts at 54.0%. A
+later netlist changes the band widths, which still follow its areas, but not
+the outline, and the CI floorplan check fails on any other die.
 
 Data flows west to east through four bands that run the full height. Each
 band's width is its own area divided by 0.54 times the height, so that every

@@ -38,23 +38,20 @@ foreach inst [$block getInsts] {
 set total_area [tcl::mathop::+ {*}[dict values $band_area]]
 puts "synthesized area [format %.1f $total_area] um2"
 
-# Size the die at the starting utilization, 3:2 with the long edges east and west
-# The core keeps a margin of two rows inside the die, and the die is solved so
-# that the outline itself has the aspect ratio.
-set aspect $::env(CORE_ASPECT_RATIO)
+# Take the frozen outline
+# It was sized at the 54% starting utilization, 3:2 with the long edges east
+# and west. The bands below still follow the netlist's areas.
+set die_width 155.304
+set die_height 232.740
 set margin [expr {2 * $row_height}]
-set core_area [expr {$total_area / $utilization}]
-set b [expr {2 * $margin * (1 + $aspect)}]
-set die_width [expr {($b + sqrt($b ** 2 - 4 * $aspect * (4 * $margin ** 2 - $core_area))) / (2 * $aspect)}]
-set die_width [snap $die_width [expr {4 * $site_width}]]
-set die_height [snap [expr {$aspect * $die_width}] [expr {2 * $row_height}]]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height [expr {100.0 * $total_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \

@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; the ceiling is twice that
+# Ceiling on synthesized cells, which the size check allows 1.5 times over
 cells = 100000
 
 [limits]
@@ -85,3 +85,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 1000
+
+# Egress of the workload run, seven flits per eight updates without combining
+[[goal]]
+figure = "bench_egress_flits_per_kupdate"
+max = 880
+
+# Outline frozen at RTL freeze: 155.3 x 232.7 um, 3:2, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36000
+max = 36200
