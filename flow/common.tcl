@@ -166,3 +166,150 @@ proc time_scan_heads {} {
         puts [format "%s: hold slack %s ps in shift timing" [get_full_name $port] $slack]
     }
 }
+
+# Give the lane data pins the hold check of shift mode
+# Shift mode times rx_data from the lane's mean clock arrival with no delay.
+# This adds that as a second minimum input delay, and the functional
+# constraints, sourced again, take it back off.
+proc time_lane_shift {} {
+    foreach lane {0 1 2 3} {
+        set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 -add_delay [get_ports "rx_data$lane\[*\]"]
+    }
+}
+
+# Placement helpers shared by the tree, routing and repair stages
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Split loads into groups of neighbours: sort along the longer side of their
+# box and cut the list into equal runs.
+proc group_loads {loads count} {
+    set xs {}
+    set ys {}
+    set placed {}
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+        lappend placed [list $iterm $x $y]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $placed]
+    set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+    set groups {}
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+        set group {}
+        foreach entry [lrange $sorted $start [expr {$start + $size - 1}]] {
+            lappend group [lindex $entry 0]
+        }
+        lappend groups $group
+    }
+    return $groups
+}
+
+proc group_centre {group} {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Half perimeter of the box around a net's driver and loads, in um
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Give a driver twins that share its inputs, one for each group of loads
+# Each twin takes every input net of the driver, so a clock gate's twin sees
+# the same clock and enable. The driver keeps the group nearest to it. A twin
+# goes to the centre of its group, or beside the driver where the input net
+# is a weak one (a gate's clock from a delay buffer). Returns the new
+# instances.
+proc clone_driver {net groups prefix {beside_driver 0}} {
+    set block [ord::get_db_block]
+    set output [$net getFirstOutput]
+    set driver [$output getInst]
+    set master [$driver getMaster]
+    lassign [centre $driver] dx dy
+    set nearest 0
+    set nearest_distance -1
+    set index 0
+    foreach group $groups {
+        lassign [group_centre $group] gx gy
+        set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+        }
+        incr index
+    }
+    set created {}
+    set index 0
+    foreach group $groups {
+        if {$index == $nearest} {
+            incr index
+            continue
+        }
+        set name ${prefix}_[incr ::clone_count]
+        set twin [odb::dbInst_create $block $master $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType [$net getSigType]
+        foreach iterm [$driver getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set twin_pin [$twin findITerm [[$iterm getMTerm] getName]]
+            if {[$iterm getMTerm] eq [$output getMTerm]} {
+                $twin_pin connect $twin_net
+            } else {
+                $twin_pin connect $pin_net
+            }
+        }
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        if {$beside_driver} {
+            $twin setLocation {*}[$driver getLocation]
+        } else {
+            lassign [group_centre $group] gx gy
+            $twin setLocation [expr {$gx - [$master getWidth] / 2}] [expr {$gy - [$master getHeight] / 2}]
+        }
+        $twin setPlacementStatus PLACED
+        lappend created $twin
+        incr index
+    }
+    return $created
+}
+set ::clone_count 0

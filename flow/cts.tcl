@@ -1,6 +1,7 @@
 # Skalica-RUA clock trees
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 read_stage 3_place
 set block [ord::get_db_block]
@@ -480,6 +481,170 @@ global_connect
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
 
+# Split the clock leaves whose registers spread wide
+# The placement estimate reads a leaf's wire short. On route-4, leaves whose
+# driver and registers spanned over 50 um read 45 to 60.5 ps at TT once
+# extracted (a packer slot leaf of ten registers over 52 um, directory row
+# gates of 17 registers over 60 to 73 um), against 60 ps, and none under
+# 50 um read over 48 ps. Each such leaf driver, a tree buffer or a gate,
+# gets a twin for each further 45 um of span, and the twins share its inputs.
+# A gate's twin stands beside it, so that its clock pin stays on the short
+# wire of the gate's own. The lane capture branches are balanced apart and
+# left alone.
+proc clock_leaves {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net getBTermCount] > 0} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set driver_master [[$driver_inst getMaster] getName]
+        if {[string match clkcap* [$driver_inst getName]]} {
+            continue
+        }
+        if {![string match ICG* $driver_master] && !([$net getSigType] eq "CLOCK" && [string match BUF* $driver_master])} {
+            continue
+        }
+        set loads [loads_of $net]
+        set leaf [expr {[llength $loads] > 1}]
+        foreach iterm $loads {
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {$leaf} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc split_leaf {net count reason} {
+    set driver_master [[[[$net getFirstOutput] getInst] getMaster] getName]
+    set loads [loads_of $net]
+    set twins [clone_driver $net [group_loads $loads $count] clkleaf [string match ICG* $driver_master]]
+    incr ::leaf_twins [llength $twins]
+    puts [format "clock leaf %s: %d clock pins, %s, %d twins of %s" \
+        [$net getName] [llength $loads] $reason [llength $twins] $driver_master]
+}
+
+set leaf_span_limit 50.0
+set leaf_span_group 45.0
+set leaf_twins 0
+foreach net [clock_leaves] {
+    set span [net_span $net]
+    if {$span > $leaf_span_limit} {
+        set count [expr {min([llength [loads_of $net]], int(ceil($span / $leaf_span_group)))}]
+        split_leaf $net $count [format "%.1f um wide" $span]
+    }
+}
+puts "$leaf_twins twins for wide clock leaves"
+detailed_placement
+global_connect
+estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+
+# Split the leaves whose clock pins still see a slow edge
+# A gate's twin adds a large clock pin to the net that clocks the gate, and
+# on the first try the gate twins' clock pins read up to 99 ps at SS on
+# the tree buffers that fed two gates for one. Each leaf net, of the tree or
+# of a gate, whose clock pins read over the mark at SS here, is split in two
+# by location; the routed leaves of route-4 read at TT at most the 63 ps that
+# this estimate gave at SS.
+set leaf_slew_mark 55.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set before $leaf_twins
+    foreach net [clock_leaves] {
+        set worst 0.0
+        foreach iterm [loads_of $net] {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+        if {$worst > $leaf_slew_mark} {
+            split_leaf $net 2 [format "%.1f ps at SS" $worst]
+        }
+    }
+    puts "slow clock leaves pass $pass: [expr {$leaf_twins - $before}] twins"
+    if {$leaf_twins == $before} {
+        break
+    }
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+    source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+}
+
+# Pad each lane's capture flops alike for shift hold
+# Shift mode times rx_data from the lane's mean clock arrival with no delay,
+# and the capture branches clock these flops up to 20 ps ahead of that mean,
+# so the lanes with the earliest branches missed shift hold after routing
+# (repair-2 padded 32 rising-edge flops of lanes 2 and 3 after routing, which
+# spread their data-to-clock skew to 34 ps). Every capture flop of a short
+# lane, on both edges, gets the same delay cells ahead of D, so the lane's
+# skew keeps its spread. The mark leaves room for routing.
+set lane_hold_mark 12.0
+set lane_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc lane_capture_flops {lane} {
+    set pattern [format {^g_lane\[%d\]\.u_lane_rx/(rise|fall)_data\[} $lane]
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc lane_shift_hold {flops} {
+    set worst 1e30
+    foreach flop $flops {
+        set slack [get_property [sta_pin [$flop findITerm D]] slack_min]
+        if {$slack eq ""} {
+            error "no hold slack at [$flop getName]/D"
+        }
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+set lane_pads 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    time_lane_shift
+    set short 0
+    foreach lane {0 1 2 3} {
+        set flops [lane_capture_flops $lane]
+        set worst [lane_shift_hold $flops]
+        puts [format "lane %d pass %d: worst shift hold %.1f ps on %d capture flops" $lane $pass $worst [llength $flops]]
+        if {$worst >= $lane_hold_mark} {
+            continue
+        }
+        incr short
+        foreach flop $flops {
+            set iterm [$flop findITerm D]
+            set name lanepad_$lane_pads
+            set pad [odb::dbInst_create $block $lane_pad_master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            set feed [$iterm getNet]
+            $iterm disconnect
+            [$pad findITerm A] connect $feed
+            [$pad findITerm Y] connect $net
+            $iterm connect $net
+            $pad setLocation {*}[$flop getLocation]
+            $pad setPlacementStatus PLACED
+            incr lane_pads
+        }
+    }
+    if {$short == 0} {
+        break
+    }
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+    source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+}
+puts "$lane_pads lane pad cells"
+source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+
 # Report the tree at the slow corner
 proc report_tree {file} {
     set out [open $file w]
@@ -558,6 +723,7 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 cfg_clk} {
 # capped and the rest is left to the routing stage.
 set setup_moves 1000
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $setup_moves -verbose
+order_scan_chains
 time_scan_heads
 pad_scan_hops 3
 repair_hold 3

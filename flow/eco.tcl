@@ -8,8 +8,8 @@
 # changes; only the GDS differs. Clock gates, hold cells and clock tree cells
 # are left alone. Registers on the paths are swapped too: on route-4 the last
 # four endpoints (-1.5 ps) ran from a register file read through SLVT logic
-# alone. Swaps that a hold path at either corner runs through are taken back;
-# the scan steps are among those paths. The stage writes the swap list, which the final
+# alone. Swaps that a hold path at either corner, in either mode, runs
+# through are taken back. The stage writes the swap list, which the final
 # stage applies to the routed database; the database read here is not
 # written, since extraction drops the router's patches.
 
@@ -29,6 +29,16 @@ write_spef $build_dir/5_eco.spef
 read_spef -corner slow $build_dir/5_eco.spef
 read_spef -corner fast $build_dir/5_eco.spef
 source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+
+# Time the shift mode's hold paths as well
+# A swap speeds up every path through the cell, and the shift mode's scan
+# steps and lane pins hold with the least margin, so the functional mode
+# alone would let a swap break shift hold unseen. With the scan enable free,
+# the scan steps are timed, and the scan and lane pins take the shift mode's
+# minimum input delays, at SS and FF alike.
+unset_case_analysis [get_ports scan_en]
+time_scan_heads
+time_lane_shift
 
 proc slack_line {label} {
     return [format "%s: setup %.1f ps, setup TNS %.1f ps, hold %.1f ps" $label \

@@ -3,16 +3,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the routed database with its extraction
-# The routing stage repairs on global-route estimates, and three kinds of miss
-# showed only on extracted parasitics (signoff-H on route-4 with eco-3). The
-# router strings the loads of a high-fanout net into long chains on the lower
-# layers: one BUFx12f with 90 loads in a 9 x 21 um box read 135 ps of slew on
-# the placement estimate and 371 ps at FF once extracted. One leaf buffer of a
-# gated tree drove ten registers spread over 41 um, which read 47 ps estimated
-# and 60.5 ps at TT, against 60 ps. Shift mode times rx_data from the lane's
-# mean clock arrival with no delay, which the routing stage does not time, and
-# six lane 3 capture flops missed shift hold by up to 1.4 ps at FF. The clock
-# pin limit holds at TT, so this stage reads the typical libraries as a third
+# Three kinds of miss showed only on extracted parasitics of route-4: signal
+# slew on high-fanout nets that the router strings into long chains, clock-pin
+# slew on leaves whose registers spread wide, and shift hold at the lane data
+# pins. The routing stage now splits large nets by location and the tree
+# stage splits wide leaves and pads the lanes, so this stage is the scripted
+# ECO for whatever still passes a mark, and it reports every edit. With
+# nothing over a mark, the routed database goes on unchanged. The clock pin
+# limit holds at TT, so this stage reads the typical libraries as a third
 # corner. Only the new cells move in legalization, and only the nets whose
 # pins changed are routed again.
 set ::clock_tree_built 1
@@ -57,63 +55,10 @@ proc note {text} {
     puts $text
 }
 
-proc sta_pin {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 
-# Split loads into groups of neighbours: sort along the longer side of their
-# box and cut the list into equal runs.
-proc group_loads {loads count} {
-    set xs {}
-    set ys {}
-    set placed {}
-    foreach iterm $loads {
-        lassign [centre [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
-        lappend placed [list $iterm $x $y]
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $index $placed]
-    set size [expr {int(ceil(double([llength $sorted]) / $count))}]
-    set groups {}
-    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
-        set group {}
-        foreach entry [lrange $sorted $start [expr {$start + $size - 1}]] {
-            lappend group [lindex $entry 0]
-        }
-        lappend groups $group
-    }
-    return $groups
-}
 
-proc group_centre {group} {
-    set xs {}
-    set ys {}
-    foreach iterm $group {
-        lassign [centre [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
 
 # A new buffer at a location, its input on feed, its output on a new net
 set added 0
@@ -225,9 +170,7 @@ foreach net [$block getNets] {
 # Lane capture flops short of the shift hold margin
 # The shift constraints time rx_data from 0 ps after the lane's mean clock
 # arrival; this adds that as a second minimum input delay for the search.
-foreach lane {0 1 2 3} {
-    set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 -add_delay [get_ports "rx_data$lane\[*\]"]
-}
+time_lane_shift
 set short_flops {}
 foreach inst [$block getInsts] {
     set plain [string map {\\ {}} [$inst getName]]
@@ -241,6 +184,15 @@ foreach inst [$block getInsts] {
     if {$slack < $lane_hold_mark} {
         lappend short_flops $inst $slack
     }
+}
+
+# Leave the routed database as it is when nothing is over a mark
+if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops]} {
+    note "0 signal nets split, 0 clock leaves given a twin, 0 lane capture flops padded, 0 buffers"
+    note "nothing over the marks, no routing"
+    close $log
+    write_stage 5_2_repair
+    exit
 }
 
 # Open the routed database for incremental routing

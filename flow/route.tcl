@@ -23,6 +23,76 @@ global_connect
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
 
+# Split the high-fanout nets by location
+# The router strings the loads of a large net into long chains on M2 and M3.
+# On route-4 a BUFx12f with 90 loads in a 9 x 21 um box, the key register
+# file's read data, read 135 ps of slew on the placement estimate and 371 ps
+# once extracted, and the repair stage had to split it after routing. Every
+# signal net of over 50 loads here gets one driver for each 30 of its loads,
+# each at the centre of a group of neighbouring loads. A buffer or inverter
+# driver is cloned, so the path keeps its depth; any other driver feeds new
+# buffers. The scan enable's tree is left to repair, since both modes hold it
+# constant.
+set fanout_limit 50
+set fanout_group 30
+set fanout_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set split_nets 0
+set split_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set loads [loads_of $net]
+    if {[llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set enables 0
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            incr enables
+        }
+    }
+    if {$enables == [llength $loads]} {
+        continue
+    }
+    set span [net_span $net]
+    set groups [group_loads $loads [expr {int(ceil(double([llength $loads]) / $fanout_group))}]]
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV)x} $driver_master]} {
+        set added [llength [clone_driver $net $groups fanout]]
+    } else {
+        set added 0
+        foreach group $groups {
+            set name fanout_[incr ::clone_count]
+            set buffer [odb::dbInst_create $block $fanout_buffer $name]
+            set branch [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            lassign [group_centre $group] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+    }
+    incr split_nets
+    incr split_cells $added
+    puts [format "net %s: %d loads over %.1f um from %s, %d new drivers" \
+        [$net getName] [llength $loads] $span $driver_master $added]
+}
+puts "$split_nets high-fanout nets split, $split_cells new drivers"
+detailed_placement
+global_connect
+estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+
 # Routing layers
 # Signals use M2 to M7, and clock nets start on M4 to stay off the crowded
 # lower layers. Every layer keeps a quarter of its tracks back for the
@@ -78,6 +148,23 @@ proc reroute_touched {report} {
 set route_setup_margin 10
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Derate the wires of the remaining wide nets
+# On route-4 the global-route estimate read the worst 30 setup paths 23.6 ps
+# better than extraction on average, and 29 of them ran through one net of 31
+# to 90 loads whose far loads the detailed router reached by chains with 25 to
+# 72% more resistance. The layer values correlate within 10% (run rc-1). The
+# nets over 50 loads are split above; the nets of 31 to 50 loads take a late
+# wire derate of 1.25 on the SDC's 1.05, which brought the estimate of those
+# paths within 0.1 ps of extraction on average in rc-1.
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [loads_of $net]] > $fanout_group} {
+        lappend wide_nets [sta::find_net [string map {\\ {}} [$net getName]]]
+    }
+}
+set_timing_derate -late -net_delay [expr {1.05 * 1.25}] $wide_nets
+puts "[llength $wide_nets] nets of over $fanout_group loads take a late wire derate of 1.25"
 repair_design -verbose
 reroute_touched $reports/5_congestion_design.rpt
 repair_timing -setup -setup_margin $route_setup_margin -max_iterations 1000 -verbose

@@ -3,13 +3,17 @@
 # Detailed routing runs for about an hour at this size, so these stages take
 # eight threads
 ROUTE_THREADS := 8
-RUN_ROUTE_STAGE = $(STAGE_ENV) NUM_CORES=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
+RUN_ROUTE_STAGE = scripts/flow_vars.sh $(BUILD_DIR) && \
+    $(STAGE_ENV) NUM_CORES=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
+ROUTE_SETTINGS := $(STAGE_SETTINGS) ROUTE_THREADS
 
-.PHONY: cts route repair eco final
+.PHONY: cts route extract repair eco final
 
 cts: $(BUILD_DIR)/4_cts.odb
 
 route: $(BUILD_DIR)/5_route.odb
+
+extract: $(BUILD_DIR)/5_route.spef
 
 repair: $(BUILD_DIR)/5_2_repair.odb
 
@@ -18,39 +22,55 @@ eco: $(BUILD_DIR)/5_eco_swaps.txt
 final: $(BUILD_DIR)/6_final.odb
 
 # Own stages, each from the database of the one before
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/common.tcl \
-    constraints/rua_func.sdc constraints/rua_common.tcl
-	$(RUN_ROUTE_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/4_cts.log
-	@test -f $@
+CTS_INPUTS := flow/cts.tcl flow/common.tcl flow/scan_order.tcl $(CONSTRAINTS)
+CTS_STAMP := $(call stamp,cts,$(CTS_INPUTS),$(ROUTE_SETTINGS),$(PLACE_STAMP))
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/common.tcl
-	$(RUN_ROUTE_STAGE) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/5_route.log
-	@test -f $@
+$(BUILD_DIR)/4_cts.odb: $(CTS_STAMP) $(BUILD_DIR)/3_place.odb
+	$(call run_stage,cts.tcl,4_cts,$(RUN_ROUTE_STAGE))
+
+# The routing script stops after global routing when the environment sets
+# STOP_AFTER_GLOBAL_ROUTE
+ROUTE_INPUTS := flow/route.tcl flow/common.tcl $(CONSTRAINTS)
+ROUTE_STAMP := $(call stamp,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS) STOP_AFTER_GLOBAL_ROUTE,$(CTS_STAMP))
+
+$(BUILD_DIR)/5_route.odb: $(ROUTE_STAMP) $(BUILD_DIR)/4_cts.odb
+	$(call run_stage,route.tcl,5_route,$(RUN_ROUTE_STAGE))
 
 # Slew and shift hold repair on the extracted routed database, by local edits
 # and incremental routing
-$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/extract.tcl flow/common.tcl
-	$(RUN_ROUTE_STAGE) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/5_extract.log
-	@test -f $@
+EXTRACT_INPUTS := flow/extract.tcl flow/common.tcl $(CONSTRAINTS)
+EXTRACT_STAMP := $(call stamp,extract,$(EXTRACT_INPUTS),$(ROUTE_SETTINGS),$(ROUTE_STAMP))
 
-$(BUILD_DIR)/5_2_repair.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef flow/repair.tcl \
-    flow/common.tcl constraints/rua_func.sdc constraints/rua_common.tcl
-	$(RUN_ROUTE_STAGE) flow/repair.tcl 2>&1 | tee $(BUILD_DIR)/5_2_repair.log
-	@test -f $@
+$(BUILD_DIR)/5_route.spef: $(EXTRACT_STAMP) $(BUILD_DIR)/5_route.odb
+	$(call run_stage,extract.tcl,5_extract,$(RUN_ROUTE_STAGE))
+
+REPAIR_INPUTS := flow/repair.tcl flow/common.tcl $(CONSTRAINTS)
+REPAIR_STAMP := $(call stamp,repair,$(REPAIR_INPUTS),$(ROUTE_SETTINGS),$(EXTRACT_STAMP))
+
+$(BUILD_DIR)/5_2_repair.odb: $(REPAIR_STAMP) $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef
+	$(call run_stage,repair.tcl,5_2_repair,$(RUN_ROUTE_STAGE))
 
 # Timing ECO on the extracted repaired database: a list of swaps to SLVT twins
-$(BUILD_DIR)/5_eco_swaps.txt: $(BUILD_DIR)/5_2_repair.odb flow/eco.tcl flow/common.tcl \
-    constraints/rua_func.sdc constraints/rua_common.tcl
-	$(RUN_ROUTE_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/5_eco.log
-	@test -f $@
+ECO_INPUTS := flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
+ECO_STAMP := $(call stamp,eco,$(ECO_INPUTS),$(ROUTE_SETTINGS),$(REPAIR_STAMP))
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_repair.odb $(BUILD_DIR)/5_eco_swaps.txt flow/final.tcl flow/common.tcl
-	$(RUN_ROUTE_STAGE) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
-	@test -f $@
+$(BUILD_DIR)/5_eco_swaps.txt: $(ECO_STAMP) $(BUILD_DIR)/5_2_repair.odb
+	$(call run_stage,eco.tcl,5_eco,$(RUN_ROUTE_STAGE))
+
+FINAL_INPUTS := flow/final.tcl flow/common.tcl $(CONSTRAINTS)
+FINAL_STAMP := $(call stamp,final,$(FINAL_INPUTS),$(ROUTE_SETTINGS) KLAYOUT_VERSION,$(ECO_STAMP))
+
+$(BUILD_DIR)/6_final.odb: $(FINAL_STAMP) $(BUILD_DIR)/5_2_repair.odb $(BUILD_DIR)/5_eco_swaps.txt
+	$(call run_stage,final.tcl,6_final,$(RUN_ROUTE_STAGE))
 
 # Picture of the final GDS, routing layers only
+FINAL_PICTURE_INPUTS := scripts/gds_picture.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+FINAL_PICTURE_STAMP := $(call stamp,final_picture,$(FINAL_PICTURE_INPUTS),KLAYOUT_VERSION,$(FINAL_STAMP))
+
 .PHONY: final-picture
-final-picture: $(BUILD_DIR)/6_final.odb
+final-picture: doc/img/rua_final.png
+
+doc/img/rua_final.png: $(FINAL_PICTURE_STAMP) $(BUILD_DIR)/6_final.odb
 	klayout -zz -r scripts/gds_picture.py -rd input=$(BUILD_DIR)/final.gds \
 	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=900 \
-	    -rd out=doc/img/rua_final.png
+	    -rd out=$@

@@ -17,7 +17,7 @@ read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|DLL|DHL)} [[$inst getMaster] getName]]
 }
 
 proc next_stages {net} {
