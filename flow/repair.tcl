@@ -186,8 +186,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Setup at SS on the extraction
+# The timing ECO after this stage swaps LVT cells for SLVT twins, which
+# cannot help a path whose cells are SLVT already. A register file read into
+# dispatch read -22.9 ps at global routing on route-5 with every data cell
+# SLVT but the capturing flop. Below the mark, this stage sizes and buffers
+# on the extracted parasitics and routes the changed nets again.
+set setup_mark 0.0
+set worst_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+note [format "worst setup %.1f ps at SS on the extraction" $worst_setup]
+set repair_setup [expr {$worst_setup < $setup_mark}]
+
 # Leave the routed database as it is when nothing is over a mark
-if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops]} {
+if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops] && !$repair_setup} {
     note "0 signal nets split, 0 clock leaves given a twin, 0 lane capture flops padded, 0 buffers"
     note "nothing over the marks, no routing"
     close $log
@@ -285,6 +296,52 @@ foreach {inst slack} $short_flops {
 }
 note [format "%d signal nets split, %d clock leaves given a twin, %d lane capture flops padded, %d buffers" \
     [expr {[llength $signal_nets] / 2}] [expr {[llength $clock_nets] / 2}] $padded $added]
+
+# Setup: sizing and buffering, with every change found by comparing the
+# netlist before and after
+if {$repair_setup} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set net_pins {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set net_pins [$net getName] [lsort $pins]
+    }
+    # Buffer removal stays off: the tree stage's scan hop buffers and lane
+    # pads are hold cells that setup repair would see as spare buffers.
+    repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_buffer_removal -verbose
+    set new_cells 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend new_insts $inst
+            incr new_cells
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend new_insts $inst
+            incr resized
+        }
+    }
+    set changed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
+            dict set touched $name $net
+            incr changed
+        }
+    }
+    note [format "setup repair: %d new cells, %d cells resized, %d nets changed, worst setup %.1f ps estimated" \
+        $new_cells $resized $changed [expr {1e12 * [sta::worst_slack_cmd max]}]]
+}
 
 # Legalize the new buffers alone
 set fresh {}

@@ -130,6 +130,38 @@ own-5     e5d0d6e   own checks on eco-5     \-        \-        \-      \-      
 signoff   ff37d59   whole sign-off on       +3.7      \-        +2.25   \-        0    SIGNOFF PASS, 28 pass, lock compared;
 -K                  eco-5                                                              recorded in runs/signoff.csv
 ci-7      c14be93   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 29 min 30 s
+flush-2   d0fd5af*  bench flush bound       \-        \-        \-      \-        \-   evict seeds 303 and 312 pass (1,050 to 1,250
+                                                                                       cycles against a bound of 1,338); the check
+                                                                                       300 cycles tighter fails
+signoff   d0fd5af*  lock, design, bench,    \-        \-        \-      \-        \-   20 of 20 bench items; lines and branches
+-tb1                coverage, mutants                                                  99.8%; mutants 29 of 30 and 19 of 20 (the
+                                                                                       free-row mutant caught)
+rc-1      44356ec   RC correlation on       -20.3     -263.6    \-      0         \-   extracted -31.0, TNS -343.2; 29 of the 30
+                    route-4                                                            worst paths run through one net of 31 to 90
+                                                                                       loads (runs/rc_correlation.rst)
+grt-5     123c088*  global route on         -5.3      -76.7     +9.9    0         \-   550 nets over 50 loads split (779 drivers),
+                    cts-7's tree                                                       before the wire derate; route-4 read -20.3
+                                                                                       and -263.6
+cts-8t    123c088*  clock tree, leaves      -0.9      \-        +10.0   \-        \-   265 leaf twins, worst clock-pin estimate 53.1
+                    split                                                              ps at SS (63.1 before); 160 lane pads; 12,932
+                                                                                       scan pads without the new chain order
+order-1   123c088*  tree stage with the     -5.6      \-        -0.5    \-        \-   scan pads 523 (12,362 before); 13 chains
+                    chain order                                                        shift; run with the first leaf split
+                                                                                       (runs/scan_order.rst)
+bands-1   4ae838f   placement with band     \-        \-        \-      \-        \-   stopped in detailed placement (DPL-0017);
+                    regions                                                            global placement HPWL 593,065 um against
+                                                                                       541,112 (runs/bands.rst)
+column-1  4ae838f   placement, central      \-        \-        \-      \-        \-   stopped as bands-1; HPWL 693,281 um; the
+                    column                                                             region set-up of both is not committed
+views-0   1ade0ac*  views on eco-5's        \-        \-        \-      \-        \-   every view; view check 22 pass, 505 port arcs
+                    layout                                                             within 3 ps of flat timing; 17 min 9 s; self-
+                                                                                       test fails 9 of 9 bad inputs
+stamp-1   cbb1f7f*  content stamps          \-        \-        \-      \-        \-   a new clone with the build folder moved over
+                                                                                       redoes nothing; a comment in flow/pdn.tcl
+                                                                                       reruns pdn and scan only
+ci-8      123c088   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 20 min 11 s with make -j3,
+                                                                                       beside the clock tree stage of the release
+                                                                                       run
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

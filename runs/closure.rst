@@ -106,8 +106,7 @@ registers on failing paths swapped as well (eco-3, 51a1e90) the stage swapped
 The clean-checkout run
 ----------------------
 
-``make signoff`` ran in a clean clone of 68c4d5f (``/var/cache/mksig2``,
-outside the working tree). Synthesis, placement, the clock tree (cts-7,
+``make signoff`` ran in a clean clone of 68c4d5f, outside the working tree. Synthesis, placement, the clock tree (cts-7,
 22 min with other runs beside it) and routing (route-4, 98 min) ran in that
 command. While routing ran, the clone was fast-forwarded to 10d7aa4, which
 adds the ECO stage and changes only ``flow/final.tcl`` and ``mk/route.mk``
@@ -163,7 +162,7 @@ at FF at the far loads of one 90-load net). The lane port skew (10.5 to
 checks (own-4) pass all 51 items, the scan shift simulation (scan-4) passes
 on 13 chains, and the four-state check passes.
 
-In the clone, outside the working tree, signoff found no ``../shared/lock``
+In the clone, outside the working tree, signoff found no lock to compare
 and reported the lock check N/A; signoff-H compared it and passed.
 
 Repair on the routed database
@@ -197,7 +196,7 @@ of hold.
 Only the new cells move in legalization (every other cell is locked around
 ``detailed_placement``), the wires of the 103 touched nets are removed, and
 incremental global routing and detailed routing follow. repair-1 (on a copy of
-route-4, ``/var/cache/rua-build/runI``) and repair-2 (``make signoff`` in the
+route-4 in a scratch folder) and repair-2 (``make signoff`` in the
 clean clone) made the same edits, and the router ended with no violation after
 five iterations in 30 to 32 minutes:
 

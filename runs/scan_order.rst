@@ -62,8 +62,8 @@ their D pins kept 13.9 ps or more of hold slack, and the chains still shifted.
 Results
 -------
 
-The first two columns are the clean run's clock tree stage and the same stage
-with ``order_scan_chains`` (scratch run, which also split 209 wide clock
+The first two columns are the clean run's clock tree stage (cts-7) and the
+same stage with ``order_scan_chains`` (run order-1, which also split 209 wide clock
 leaves, as the stage now does). The other two are fresh sessions on
 the scratch tree database, with the flow's padding run after the order, and
 the last one forces latches with ``latch_deficit`` at 5. All at FF with
