@@ -8,9 +8,10 @@ the chiplet PLL on its south edge. Ports, formats and registers are specified
 in :doc:`interface`, and the implementation in :doc:`plan`. The timing
 exceptions and their reasons are in :doc:`exceptions`.
 
-Figures on this page come from the final layout eco-5 on repair-2, measured by
-the project's own checks (own-5) and by sign-off (signoff-K). They are
-replaced when a later run is recorded in ``runs/``.
+Figures on this page come from release 1.0 (the final layout eco-6 on
+repair-3), measured by the project's own checks (own-6), by sign-off
+(signoff-L) and in the hand-off views (views-1); ``runs/release_1.0.rst``
+records that run.
 
 Hand-off views
 --------------
@@ -102,13 +103,13 @@ registers and, for ``core_clk``, of the macros, in ps:
 =====================  ===================================  ======  ======  ======  =========
 Clock                  Figure                               SS      TT      FF      Run
 =====================  ===================================  ======  ======  ======  =========
-``core_clk``           latest sink                          327.6   260.3   224.9   own-5
-``core_clk``           skew over all sinks                  69.1    58.6    53.9    own-5
+``core_clk``           latest sink                          325.9   259.0   224.2   own-6
+``core_clk``           skew over all sinks                  73.0    64.2    61.5    own-6
 ``core_clk``           mean arrival, registers              279.7   218.8   185.9   signoff-K
-``rx_clk0``            latest capture flop                  84.9                    own-5
-``rx_clk1``            latest capture flop                  80.7                    own-5
-``rx_clk2``            latest capture flop                  79.7                    own-5
-``rx_clk3``            latest capture flop                  80.0                    own-5
+``rx_clk0``            latest capture flop                  87.1                    own-6
+``rx_clk1``            latest capture flop                  85.2                    own-6
+``rx_clk2``            latest capture flop                  79.0                    own-6
+``rx_clk3``            latest capture flop                  82.6                    own-6
 ``rx_clk0``            mean arrival, all lane registers     112.0   84.4    69.4    signoff-K
 ``rx_clk1``            mean arrival, all lane registers     102.7   78.3    64.8    signoff-K
 ``rx_clk2``            mean arrival, all lane registers     95.3    72.4    59.7    signoff-K
@@ -127,26 +128,26 @@ Each lane's data is captured at the pins on both edges of its own
 ``rx_clk``, and the specification gives the PHY a window of 150 ps before and
 after every edge at the pins. The block needs less. The table gives the part of
 that window in which each bit must be stable at the pins, taken from the
-worst capture flop of each lane in the lane report of own-5, with the 20 ps
+worst capture flop of each lane in the lane report of own-6, with the 20 ps
 setup and 8 ps hold uncertainty and the 5% derates included. A negative
 figure before the edge means that the bit may still change after the edge.
 
 ======  ==========================  ==========================
 Lane    SS: before / after (ps)     FF: before / after (ps)
 ======  ==========================  ==========================
-0       -12.0 / 108.1               2.2 / 64.8
-1       -8.0 / 102.5                3.5 / 60.6
-2       14.3 / 101.9                15.5 / 59.9
-3       17.3 / 103.6                16.4 / 63.2
+0       7.5 / 92.5                  12.7 / 53.7
+1       14.0 / 90.5                 16.3 / 52.9
+2       19.9 / 84.4                 18.3 / 49.9
+3       38.4 / 72.3                 27.8 / 44.4
 ======  ==========================  ==========================
 
-The PHY must therefore hold every bit from 17.3 ps before to 108.1 ps after
+The PHY must therefore hold every bit from 38.4 ps before to 92.5 ps after
 each edge at the pins. Without uncertainty and derates, the Liberty models
-ask a setup time of -27.6 to 2.9 ps and a hold time of 28.4 to 78.9 ps at SS
+ask a setup time of -3.9 to 22.7 ps and a hold time of 8.7 to 57.7 ps at SS
 from the lane data pins. The margins against the specification's window are
-the lane report's worst slacks, 132.7 ps of setup and 41.9 ps of hold. Lane
+the lane report's worst slacks, 111.6 ps of setup and 57.5 ps of hold. Lane
 skew, the spread of data arrival minus clock arrival over a lane's 32 capture
-flops, is at most 34.2 ps (lane 3 at SS) against the specification's 40 ps.
+flops, is at most 21.3 ps (lane 3 at SS) against the specification's 40 ps.
 
 Router port
 -----------
@@ -166,13 +167,13 @@ derates or uncertainty, in ps:
 ==============================  ==============  ==============
 Arc                             SS              FF
 ==============================  ==============  ==============
-``rtr_data`` clock to output    410.8 to 455.8  269.2 to 290.2
-``rtr_valid``, ``rtr_head``     377.5           241.8
-``rtr_credit`` setup            -90.8           -95.5
-``rtr_credit`` hold             135.7           117.6
+``rtr_data`` clock to output    404.4 to 453.1  263.5 to 286.0
+``rtr_valid``, ``rtr_head``     372.2 to 372.4  237.2
+``rtr_credit`` setup            -85.6           -90.9
+``rtr_credit`` hold             130.6           113.1
 ==============================  ==============  ==============
 
-Note that ``rtr_credit`` must stay stable for 135.7 ps after the ``core_clk``
+Note that ``rtr_credit`` must stay stable for 130.6 ps after the ``core_clk``
 edge at the block's pin at SS. The router meets that by launching the credit
 from a flop on its own tree, whose arrival is near the block's mean arrival
 (279.7 ps at SS).
@@ -197,10 +198,10 @@ Register port
 The register port is the four-phase handshake of the interface's *Register
 port* section, on ``cfg_clk``. Inputs have a 4.5 ns input delay and outputs a
 4.5 ns output delay from the mean arrival of ``cfg_clk``, each with a minimum
-of 0. ``cfg_ack`` and ``cfg_rdata`` leave ``cfg_clk`` flops, 180.3 to
-247.6 ps after the ``cfg_clk`` edge at the pin at SS and 99.3 to 131.2 ps at
-FF in the Liberty models. The inputs need at most 123.0 ps of setup at SS and
-9.8 ps of hold at FF. An access takes about 8 ``cfg_clk`` cycles from request
+of 0. ``cfg_ack`` and ``cfg_rdata`` leave ``cfg_clk`` flops, 178.5 to
+232.3 ps after the ``cfg_clk`` edge at the pin at SS and 99.0 to 123.4 ps at
+FF in the Liberty models. The inputs need at most 117.6 ps of setup at SS and
+10.5 ps of hold at FF. An access takes about 8 ``cfg_clk`` cycles from request
 to acknowledge. The request fields
 must stay stable until ``cfg_ack`` rises, because the block samples them in
 the core domain after the request has crossed.
@@ -320,16 +321,18 @@ odd length therefore shifts out the inverse of what was shifted in.
 ======  =======================  ======  ===================================================  ========
 Chain   Clock                    Flops   Order                                                Output
 ======  =======================  ======  ===================================================  ========
-0       ``core_clk``             3,197   free-running flops, by placement                     inverted
-1-5     ``core_clk``             3,198   free-running flops, by placement                     true
+0       ``core_clk``             3,197   free-running flops, along the clock tree             inverted
+1-5     ``core_clk``             3,198   free-running flops, along the clock tree             true
 6-7     ``core_clk``             2,256   flops behind clock gates of more than 20 registers   true
 8-11    ``rx_clk0..3`` in turn   587     16 falling-edge capture flops first, then 571        inverted
                                          rising-edge flops
-12      ``cfg_clk``              80      by placement                                         true
+12      ``cfg_clk``              80      along the clock tree                                 true
 ======  =======================  ======  ===================================================  ========
 
 The lengths and the order were traced on the final database (the scan shift
-simulation's chain trace, on eco-5). The 16 flops of the eight reset
+simulation's chain trace, scan-6 on eco-6). After the clock tree is built,
+each chain is re-ordered along its own part of the tree, leaf by leaf, with
+its flops, clock and edge order kept. The 16 flops of the eight reset
 synchronizers are on no chain.
 
 To shift, hold ``scan_en`` high and the three resets high, and drive every
@@ -347,18 +350,20 @@ Power
 
 The block's supply pins are its M7 straps, fifteen ``VDD`` and fifteen ``VSS``
 straps 0.544 um wide at a pitch of 10.8 um, and the chiplet grid lands on
-them. Sign-off measured the following at the throughput workload (signoff-K,
+them. Sign-off measured the following at the throughput workload (signoff-L,
 at TT):
 
 ================================  ========================================
 Figure                            Value
 ================================  ========================================
-power                             94.6 mW (est.)
+power                             95.6 mW (est.)
 of which the ten macros           41.4 mW (est.), including 2.5 mW each
                                   that the specification adds
-of which clock                    21.2 mW
+of which clock tree cells and     22.3 mW (summed from sign-off's
+clock gates                       instance list; register clock pins
+                                  not included)
 leakage                           1.7 mW
-static IR drop, worst rail        0.67% (4.7 mV), about a fifth of the 3%
+static IR drop, worst rail        0.85% (6.0 mV), under a third of the 3%
 ================================  ========================================
 
 The specification's 3% per rail is the block's own share, from its M7 pins

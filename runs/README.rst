@@ -160,8 +160,55 @@ stamp-1   cbb1f7f*  content stamps          \-        \-        \-      \-      
                                                                                        redoes nothing; a comment in flow/pdn.tcl
                                                                                        reruns pdn and scan only
 ci-8      123c088   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 20 min 11 s with make -j3,
-                                                                                       beside the clock tree stage of the release
-                                                                                       run
+                                                                                       beside the clock tree stage of the first
+                                                                                       release try (cts-8)
+synth-5   123c088   make signoff in a       \-        \-        \-      \-        \-   first release try; synthesis and placement
+                    clean clone                                                        (place-12) as place-11: +0.4, hold +9.9,
+                                                                                       22,252 um2
+cts-8     123c088   clock tree              -0.9      \-        -0.5    \-        \-   209 wide-leaf and 56 slow-leaf twins, 160
+                                                                                       lane pads, 437 scan pads, 57 hop buffers, 0
+                                                                                       lockup latches; clock-pin slew 53.1 ps at SS
+                                                                                       (est.); core 273.5 to 338.7 ps, skew 65.2 ps;
+                                                                                       23,376 um2, 65%
+route-5   123c088   global route, then      -22.9     -2899.6   +10.0   0         \-   derated; 551 nets split (782 drivers); a
+                    stopped                                                            register file read into dispatch, all data
+                                                                                       cells SLVT, 69 ps of clock skew against it;
+                                                                                       the machine was shut down during detailed
+                                                                                       routing
+synth-6   13299ce   make signoff in a       \-        \-        \-      \-        \-   synthesis, floorplan, power grid and scan as
+                    clean clone (release                                               synth-4; 20,084 um2 synthesized
+                    1.0)
+place-13  13299ce   placement               +0.4      0.0       +9.9    \-        \-   22,252 um2, 62%; 26 min beside CI
+repair-   13299ce   repair stage setup      +5.2      0.0       \-      \-        \-   the setup step of flow/repair.tcl on a copy
+t1                  step on place-13                                                   of the placed database (placement estimates,
+                                                                                       30 iterations): 70 cells resized (66 Vt), 2
+                                                                                       pin swaps, 158 nets marked for routing; legal
+ci-9      13299ce   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 41 min 32 s beside the
+                                                                                       synthesis and placement of the release run
+cts-9     13299ce   clock tree              -0.9      \-        -0.5    \-        \-   as cts-8: 265 leaf twins, 160 lane pads, 437
+                                                                                       scan pads, 1,381 hold buffers; clock-pin slew
+                                                                                       53.1 ps at SS (est.); core 274.8 to 340.8 ps,
+                                                                                       skew 66.0 ps; 23,376 um2, 65%; 49 min
+route-6   13299ce   routing and extraction  -15.8     \-        +10.0   0         0    global routing -22.9 ps (derated), TNS
+                                                                                       -2899.6; extracted -15.8 ps before repair;
+                                                                                       23,579 um2; 135 min
+repair-3  13299ce   repair stage            \-        \-        \-      \-        0    2 signal nets split (333.1 and 303.3 ps), 4
+                                                                                       buffers; no clock twin, no lane pad; setup
+                                                                                       step: 6 clones, 32 cells resized, 12 pin
+                                                                                       swaps, 122 nets routed again; 54 min
+eco-6     13299ce   timing ECO and final    -15.5     -1049.8   +3.5    \-        \-   -26.5 ps before the ECO (the setup step made
+                                                                                       it worse); 454 cells to SLVT, 117 endpoints
+                                                                                       still under 5 ps, the worst into u_dispatch
+                                                                                       g_bank[3].head; 23,581 um2, 66%
+signoff   13299ce   whole sign-off          -15.5     \-        +3.46   \-        0    SIGNOFF FAIL: slack (setup func SS, 113
+-L                  (release 1.0), lock                                                endpoints); 27 pass; recorded in
+                    compared                                                           runs/signoff.csv; power 95.6 mW; 54 min
+own-6     13299ce   own checks on eco-6     \-        \-        \-      \-        \-   51 items pass; core 325.9 ps, skew 73.0 ps at
+                                                                                       SS; lane skew 11.9 to 21.3 ps; SLVT 16.0%
+scan-6    13299ce   scan shift on eco-6     \-        \-        \-      \-        \-   13 chains pass, 8 min
+xcheck-4  13299ce   four-state reset check  \-        \-        \-      \-        \-   no control output unknown
+views-1   13299ce   views on eco-6          \-        \-        \-      \-        \-   every view; view check 22 pass, 505 arcs
+                                                                                       within 3 ps; 36 min
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
@@ -172,9 +219,11 @@ were committed in the commit named.
 Records
 -------
 
-Short report excerpts of the latest runs are in ``runs/excerpts/``.
+Short report excerpts of the runs are in ``runs/excerpts/``.
 ``runs/signoff.csv`` is written by ``signoff run signoff/rua.toml --record``
-(signoff-K), and later runs compare their main figures with it.
+(signoff-L, release 1.0), and later runs compare their main figures with it.
+
+- `Release 1.0 <release_1.0.rst>`_
 
 
 - `Queue depth and size <queue_depth.rst>`_
