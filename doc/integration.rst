@@ -10,7 +10,8 @@ exceptions and their reasons are in :doc:`exceptions`.
 
 Figures on this page come from release 1.0 (the final layout eco-6 on
 repair-3), measured by the project's own checks (own-6), by sign-off
-(signoff-L) and in the hand-off views (views-1); ``runs/release_1.0.rst``
+(signoff-L, and clocks-L, its clock check run again with every item
+printed) and in the hand-off views (views-1); ``runs/release_1.0.rst``
 records that run.
 
 Hand-off views
@@ -105,16 +106,16 @@ Clock                  Figure                               SS      TT      FF  
 =====================  ===================================  ======  ======  ======  =========
 ``core_clk``           latest sink                          325.9   259.0   224.2   own-6
 ``core_clk``           skew over all sinks                  73.0    64.2    61.5    own-6
-``core_clk``           mean arrival, registers              279.7   218.8   185.9   signoff-K
+``core_clk``           mean arrival, registers              274.8   214.1   181.8   clocks-L
 ``rx_clk0``            latest capture flop                  87.1                    own-6
 ``rx_clk1``            latest capture flop                  85.2                    own-6
 ``rx_clk2``            latest capture flop                  79.0                    own-6
 ``rx_clk3``            latest capture flop                  82.6                    own-6
-``rx_clk0``            mean arrival, all lane registers     112.0   84.4    69.4    signoff-K
-``rx_clk1``            mean arrival, all lane registers     102.7   78.3    64.8    signoff-K
-``rx_clk2``            mean arrival, all lane registers     95.3    72.4    59.7    signoff-K
-``rx_clk3``            mean arrival, all lane registers     89.5    68.0    56.1    signoff-K
-``cfg_clk``            mean arrival                         57.7    44.7    37.4    signoff-K
+``rx_clk0``            mean arrival, all lane registers     110.8   83.4    68.6    clocks-L
+``rx_clk1``            mean arrival, all lane registers     104.3   79.2    65.6    clocks-L
+``rx_clk2``            mean arrival, all lane registers     93.7    71.4    59.0    clocks-L
+``rx_clk3``            mean arrival, all lane registers     89.3    67.9    56.0    clocks-L
+``cfg_clk``            mean arrival                         57.6    44.6    37.4    clocks-L
 =====================  ===================================  ======  ======  ======  =========
 
 The router and register port budgets count from the mean arrival of their
@@ -176,7 +177,7 @@ Arc                             SS              FF
 Note that ``rtr_credit`` must stay stable for 130.6 ps after the ``core_clk``
 edge at the block's pin at SS. The router meets that by launching the credit
 from a flop on its own tree, whose arrival is near the block's mean arrival
-(279.7 ps at SS).
+(274.8 ps at SS).
 
 Each flit uses one credit, and each cycle with ``rtr_credit`` high returns
 one. The credit loop is about nine cycles when the router returns a credit

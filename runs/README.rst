@@ -209,6 +209,10 @@ scan-6    13299ce   scan shift on eco-6     \-        \-        \-      \-      
 xcheck-4  13299ce   four-state reset check  \-        \-        \-      \-        \-   no control output unknown
 views-1   13299ce   views on eco-6          \-        \-        \-      \-        \-   every view; view check 22 pass, 505 arcs
                                                                                        within 3 ps; 36 min
+clocks-L  2623e32   clock check on eco-6    \-        \-        \-      \-        \-   signoff run --only clocks -v on the release
+                                                                                       layout: 40 of 40 pass; clock-pin slew 50.2 ps
+                                                                                       at TT; port skew router 45.4 ps, lanes 6.0 to
+                                                                                       20.9 ps at SS
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

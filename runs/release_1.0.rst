@@ -114,7 +114,8 @@ Before and after, by class
 Before is the last pass, signoff-K with own-5, on the layout of cts-7,
 route-4, repair-2 and eco-5 (built at 68c4d5f to e5d0d6e in a clone that was
 fast-forwarded while it ran). After is release 1.0. Setup, hold and the slews
-are sign-off's worst figures; insertion, skew and the lanes are the own
+are sign-off's worst figures (clock-pin slew and port skew from clocks-L, the
+clock check run again on the same layout with every item printed); insertion, skew and the lanes are the own
 checks'; pad cells are counted in the clock tree and repair stages' logs.
 
 ================================  ============  ======================  ======================
@@ -126,12 +127,12 @@ Setup, shift, SS                  0             +239.9 ps               +292.6 p
 Hold, func, SS / TT / FF          0             +19.4 / +11.2 / +2.25   +25.2 / +14.6 / +3.5
 Hold, shift, SS / TT / FF         0             +13.7 / +9.1 / +2.25    +25.2 / +14.6 / +3.5
 Signal slew, worst                320 ps        296.8 ps (SS)           298.3 ps (SS)
-Clock-pin slew, TT                60 ps         56.6 ps                 passes
+Clock-pin slew, TT                60 ps         56.6 ps                 50.2 ps
 Core insertion, SS / TT / FF      350 ps        327.6 / 260.3 / 224.9   325.9 / 259.0 / 224.2
 Core skew, SS / TT / FF           80 ps         69.1 / 58.6 / 53.9      73.0 / 64.2 / 61.5
 Lane skew, SS (lanes 0 to 3)      40 ps         9.4 to 34.2             11.9 to 21.3
-Port skew, router registers       50 ps         47.9 ps                 passes
-Port skew, lane capture flops     50 ps         10.7 to 26.8 ps         passes
+Port skew, router registers       50 ps         47.9 ps                 45.4 ps
+Port skew, lane capture flops     50 ps         10.7 to 26.8 ps         6.0 to 20.9 ps
 Shift hold pads (tree stage)                    12,362                  437
 Lane pads                                       32 (repair stage)       160 (tree stage)
 Repair stage edits                              8 nets, 2 twins, 32     2 nets, 4 buffers;
@@ -163,8 +164,9 @@ Setup correlation
   -26.5 ps. The timing ECO's 454 swaps brought it to -15.5 ps, with 117
   endpoints under its 5 ps margin. The launching side has room for useful
   skew: the paths that those head registers launch keep 56.1 ps of setup at
-  SS, and their worst functional hold, on scan steps, is 8.95 ps at FF (a
-  one-corner OpenSTA session on the final database).
+  SS, and the worst functional hold through them, on scan steps, is 8.95 ps
+  at FF (an OpenSTA session on the final database with the extraction, both
+  corners loaded, not sign-off).
 Signal slew
   The repair stage found 2 nets over its 300 ps mark (333.1 and 303.3 ps),
   against 8 nets of 304 to 370 ps in repair-2. Sign-off's worst signal slew is 298.3 ps at
@@ -174,7 +176,12 @@ Clock-pin slew
   The clock tree stage now splits leaves wider than 50 um (209 twins) and
   slower than 55 ps at SS (56 twins); its worst estimate fell from 63.1 to
   53.1 ps at SS, and the repair stage gave no leaf a twin (2 in repair-2).
-  Sign-off passes all 40 items of its clock check at every corner.
+  Sign-off's clock check passes 40 of 40 items; run again with every item
+  printed (clocks-L), the worst clock-pin slew is 50.2 ps at TT against 60.
+Port skew
+  The router port registers sit 45.4 ps from the core's mean arrival at SS
+  (47.9 before), and the lane capture flops 6.0 to 20.9 ps from their lane's
+  (10.7 to 26.8 before), against 50 (clocks-L).
 Lane capture
   The clock tree stage pads every capture flop of a lane alike, rising and
   falling edge, to a 12 ps shift hold mark (160 cells), and the repair stage

@@ -59,7 +59,7 @@ in a clean clone of 13299ce, with the lock compared. Run names are those of
 | Final utilization | | 66% (23,581 um2 with macros) | eco-6 | |
 | Core clock insertion, SS / TT / FF | 350 ps | 325.9 / 259.0 / 224.2 ps | own-6 | met |
 | Core clock skew, SS / TT / FF | 80 ps | 73.0 / 64.2 / 61.5 ps | own-6 | met |
-| Clock-pin slew at TT, port skew | 60 ps, 50 ps | pass (40 of 40 items of the clock check) | signoff-L | met |
+| Clock-pin slew at TT; port skew, router and lanes, SS | 60 ps; 50 ps | 50.2 ps; 45.4 ps and 6.0 to 20.9 ps | clocks-L | met |
 | Signal slew | 320 ps | 298.3 ps at SS | signoff-L | met |
 | Lane pin to capture flop, data; clock | 100 ps | 50.8 to 78.2 ps; 79.0 to 87.1 ps | own-6 | met |
 | Lane skew | 40 ps per lane | 11.9 to 21.3 ps at SS, 5.0 to 8.9 ps at FF | own-6 | met |
