@@ -213,6 +213,9 @@ clocks-L  2623e32   clock check on eco-6    \-        \-        \-      \-      
                                                                                        layout: 40 of 40 pass; clock-pin slew 50.2 ps
                                                                                        at TT; port skew router 45.4 ps, lanes 6.0 to
                                                                                        20.9 ps at SS
+ci-10     2623e32   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 49 min 29 s; placement
+                                                                                       started 14 min in; clocks-L ran beside it for
+                                                                                       its first 18 min
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

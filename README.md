@@ -70,7 +70,7 @@ in a clean clone of 13299ce, with the lock compared. Run names are those of
 | Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-L | |
 | Hand-off views and their check | all pass | 22 of 22 | views-1 | met |
 | Units in their floorplan bands | held | not held (`band_contents`) | bands-1, column-1 | open |
-| CI on a clean clone | passes, aim 20 min | passes, 41 min 32 s beside the release run | ci-9 | met |
+| CI on a clean clone | passes, aim 20 min | passes in 49 min 29 s | ci-10 | open (time) |
 
 ## Open
 
@@ -102,8 +102,11 @@ in a clean clone of 13299ce, with the lock compared. Run names are those of
    40 ps of hold for a lockup latch) were chosen, not derived; the floorplan
    check does not trace the chains after the tree (the scan shift simulation
    does).
-9. CI took 41 min 32 s beside the release run's placement (ci-9) and
-   20 min 11 s beside a clock tree stage (ci-8), against an aim of 20 min.
+9. CI passes but is slow against an aim of 20 min: 49 min 29 s on 2623e32
+   (ci-10: placement started 14 min in and CI ended 36 min later; a sign-off clock check ran
+   beside it for its first 18 min), 41 min 32 s beside the release run
+   (ci-9), 20 min 11 s beside a clock tree stage (ci-8). Where placement's
+   time went in ci-10 was not measured.
 
 The story of each class before and after is in [runs/release_1.0.rst](runs/release_1.0.rst).
 
