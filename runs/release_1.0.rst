@@ -267,4 +267,5 @@ Open
    (ci-10: placement started 14 min in and CI ended 36 min later; a sign-off clock check ran
    beside it for its first 18 min), 41 min 32 s beside the release run
    (ci-9), 20 min 11 s beside a clock tree stage (ci-8). Where placement's
-   time went in ci-10 was not measured.
+   time went in ci-10 was not measured. Listed as ``ci_time`` in
+   ``signoff/pending``.

@@ -34,43 +34,45 @@ RTL is frozen at 54391bf.
 
 ## Targets
 
-Every figure but those of the band and CI rows is from release 1.0: one `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of 13299ce, with the lock compared. Run names are those of
+Every figure names its run and commit. All but the band and CI rows come
+from release 1.0: one `make signoff SIGNOFF_ARGS=--record` in a clean clone
+of 13299ce, with the lock compared; clocks-L is sign-off's clock check run
+again with every item printed on that same layout. Run names are those of
 [runs/README.rst](runs/README.rst); the record of the release is
 [runs/release_1.0.rst](runs/release_1.0.rst).
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, func, SS); 27 pass, 6 N/A | signoff-L | open |
-| Setup, func, SS | 0 | -15.5 ps at 113 endpoints (bank 3 key register file into dispatch) | signoff-L | open |
-| Setup, func, TT and FF; shift, SS | 0 | +117.1 and +122.2 ps; +292.6 ps | signoff-L | met |
-| Hold, func and shift, SS / TT / FF | 0 | +25.2 / +14.6 / +3.5 ps | signoff-L | met |
-| Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-L | met |
-| Egress, workload run | at most 880 flits per kupdate | 876 | signoff-L | met |
-| Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 24 of 24 items | signoff-L | met |
-| Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 19 of 20 (survivors 11 and 108) | signoff-L | met |
-| Coverage, lines and branches | 90% | 3 of 3 items pass | signoff-L | met |
-| Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-L | met |
-| Crossings | every crossing has a listed scheme | 6 of 6 items | signoff-L | met |
-| Four-state reset check | no control output unknown after reset | none unknown in 2,000 ns | xcheck-4 | met |
-| Scan shift simulation, 13 chains | each pattern out after its chain's length | 13 of 13 | scan-6 | met |
-| Size | about 50,000 cells first estimated; about 128,600 in the corrected plan | 128,577 synthesized (synth-6); 132,871 in the final netlist (fill, decap, taps aside) | synth-6, views-1 | met |
-| Die area | 36,000 to 36,200 um2 | 36,145 um2 (155.304 x 232.740 um) | signoff-L | met |
-| Final utilization | | 66% (23,581 um2 with macros) | eco-6 | |
-| Core clock insertion, SS / TT / FF | 350 ps | 325.9 / 259.0 / 224.2 ps | own-6 | met |
-| Core clock skew, SS / TT / FF | 80 ps | 73.0 / 64.2 / 61.5 ps | own-6 | met |
-| Clock-pin slew at TT; port skew, router and lanes, SS | 60 ps; 50 ps | 50.2 ps; 45.4 ps and 6.0 to 20.9 ps | clocks-L | met |
-| Signal slew | 320 ps | 298.3 ps at SS | signoff-L | met |
-| Lane pin to capture flop, data; clock | 100 ps | 50.8 to 78.2 ps; 79.0 to 87.1 ps | own-6 | met |
-| Lane skew | 40 ps per lane | 11.9 to 21.3 ps at SS, 5.0 to 8.9 ps at FF | own-6 | met |
-| Lane capture slack | 0 | setup 111.6 ps, hold 57.5 ps | own-6 | met |
-| SLVT share | at most 32% of cells | 16.0% | own-6 | met |
-| Routing, DRC, LVS | clean | 5 of 5, 3 of 3, 7 of 7 items | signoff-L | met |
-| Static IR drop at TT | 3% per rail | 0.85% | signoff-L | met |
-| Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-L | |
-| Hand-off views and their check | all pass | 22 of 22 | views-1 | met |
-| Units in their floorplan bands | held | not held (`band_contents`) | bands-1, column-1 | open |
-| CI on a clean clone | passes, aim 20 min | passes in 49 min 29 s | ci-10 | open (time) |
+| Target | Limit | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, func, SS); 27 pass, 6 N/A | signoff-L | 13299ce | open |
+| Setup, func, SS | 0 | -15.5 ps at 113 endpoints (bank 3 key register file into dispatch) | signoff-L | 13299ce | open |
+| Setup, func, TT and FF; shift, SS | 0 | +117.1 and +122.2 ps; +292.6 ps | signoff-L | 13299ce | met |
+| Hold, func and shift, SS / TT / FF | 0 | +25.2 / +14.6 / +3.5 ps | signoff-L | 13299ce | met |
+| Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-L | 13299ce | met |
+| Egress, workload run | at most 880 flits per kupdate | 876 | signoff-L | 13299ce | met |
+| Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 24 of 24 items | signoff-L | 13299ce | met |
+| Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 19 of 20 (survivors 11 and 108) | signoff-L | 13299ce | met |
+| Coverage, lines and branches | 90% | 3 of 3 items pass | signoff-L | 13299ce | met |
+| Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-L | 13299ce | met |
+| Crossings | every crossing has a listed scheme | 6 of 6 items | signoff-L | 13299ce | met |
+| Four-state reset check | no control output unknown after reset | none unknown in 2,000 ns | xcheck-4 | 13299ce | met |
+| Scan shift simulation, 13 chains | each pattern out after its chain's length | 13 of 13 | scan-6 | 13299ce | met |
+| Size | about 50,000 cells first estimated; about 128,600 in the corrected plan | 128,577 synthesized (synth-6); 132,871 in the final netlist (fill, decap, taps aside) | synth-6, views-1 | 13299ce | met |
+| Die area | 36,000 to 36,200 um2 | 36,145 um2 (155.304 x 232.740 um) | signoff-L | 13299ce | met |
+| Final utilization | | 66% (23,581 um2 with macros) | eco-6 | 13299ce | |
+| Core clock insertion, SS / TT / FF | 350 ps | 325.9 / 259.0 / 224.2 ps | own-6 | 13299ce | met |
+| Core clock skew, SS / TT / FF | 80 ps | 73.0 / 64.2 / 61.5 ps | own-6 | 13299ce | met |
+| Clock-pin slew at TT; port skew, router and lanes, SS | 60 ps; 50 ps | 50.2 ps; 45.4 ps and 6.0 to 20.9 ps | clocks-L | 2623e32 (on the 13299ce layout) | met |
+| Signal slew | 320 ps | 298.3 ps at SS | signoff-L | 13299ce | met |
+| Lane pin to capture flop, data; clock | 100 ps | 50.8 to 78.2 ps; 79.0 to 87.1 ps | own-6 | 13299ce | met |
+| Lane skew | 40 ps per lane | 11.9 to 21.3 ps at SS, 5.0 to 8.9 ps at FF | own-6 | 13299ce | met |
+| Lane capture slack | 0 | setup 111.6 ps, hold 57.5 ps | own-6 | 13299ce | met |
+| SLVT share | at most 32% of cells | 16.0% | own-6 | 13299ce | met |
+| Routing, DRC, LVS | clean | 5 of 5, 3 of 3, 7 of 7 items | signoff-L | 13299ce | met |
+| Static IR drop at TT | 3% per rail | 0.85% | signoff-L | 13299ce | met |
+| Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-L | 13299ce | |
+| Hand-off views and their check | all pass | 22 of 22 | views-1 | 13299ce | met |
+| Units in their floorplan bands | held | not held (`band_contents`) | bands-1, column-1 | 4ae838f | open |
+| CI on a clean clone | passes, aim 20 min | passes in 49 min 29 s | ci-10 | 2623e32 | open (time) |
 
 ## Open
 
@@ -106,7 +108,8 @@ in a clean clone of 13299ce, with the lock compared. Run names are those of
    (ci-10: placement started 14 min in and CI ended 36 min later; a sign-off clock check ran
    beside it for its first 18 min), 41 min 32 s beside the release run
    (ci-9), 20 min 11 s beside a clock tree stage (ci-8). Where placement's
-   time went in ci-10 was not measured.
+   time went in ci-10 was not measured. Listed as `ci_time` in
+   `signoff/pending`.
 
 The story of each class before and after is in [runs/release_1.0.rst](runs/release_1.0.rst).
 
@@ -117,8 +120,9 @@ only SIGNOFF PASS is signed off), Verilator 5, Icarus Verilog, Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7
 platform, KLayout, and rumur for the protocol models.
 
-The test command, which CI runs on a clean clone (`.ci/run`), is
-`make -j3 --output-sync=line test`: the lock, design, bench, coverage and
+CI (`.ci/run`) installs `iverilog`, `perl`, `python3` and `make` from apt where
+they are missing, then runs the test command on a clean clone:
+`make -j3 --output-sync=line test`, which runs the lock, design, bench, coverage and
 mutant checks of `signoff`, the four-state reset check, the flow through
 placement, the placed-design and floorplan checks and `signoff --early`.
 
