@@ -1,4 +1,4 @@
-# Skalica-RUA slew and shift hold repair
+# Skalica-RUA slew, shift hold and setup repair
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -11,8 +11,9 @@ source [file join [file dirname [info script]] common.tcl]
 # ECO for whatever still passes a mark, and it reports every edit. With
 # nothing over a mark, the routed database goes on unchanged. The clock pin
 # limit holds at TT, so this stage reads the typical libraries as a third
-# corner. Only the new cells move in legalization, and only the nets whose
-# pins changed are routed again.
+# corner. Setup paths whose data cells are all SLVT already get useful skew:
+# their capturing registers take a later clock. Only the new cells move in
+# legalization, and only the nets whose pins changed are routed again.
 set ::clock_tree_built 1
 define_corners slow typ fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -186,16 +187,121 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Setup at SS on the extraction
+# Setup at SS on the extraction: registers to clock later
 # The timing ECO after this stage swaps LVT cells for SLVT twins, which
-# cannot help a path whose cells are SLVT already. A register file read into
-# dispatch read -22.9 ps at global routing on route-5 with every data cell
-# SLVT but the capturing flop. Below the mark, this stage sizes and buffers
-# on the extracted parasitics and routes the changed nets again.
-set setup_mark 0.0
-set worst_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
-note [format "worst setup %.1f ps at SS on the extraction" $worst_setup]
-set repair_setup [expr {$worst_setup < $setup_mark}]
+# cannot speed a path whose data cells are SLVT already. On route-6 the key
+# register files' reads into u_dispatch g_bank[*].head were such paths, 111
+# endpoints down to -15.8 ps at SS, with the register file clocked 66 ps
+# after the head registers (318.9 against 252.9 ps). repair_timing, tried
+# here on repair-3, made them worse (-26.5 ps once extracted), since the
+# nets it changed had no parasitics when it judged them. Here a register at
+# such an endpoint takes its clock later, through a delay buffer fed from its
+# leaf net, where the paths it launches have room for the delay at SS and its
+# D pin keeps the hold mark after the delay at FF. The delays are measured
+# once the buffers are in, from the clock arrivals at the moved registers.
+# Registers are chosen here, on the extraction, before any edit. The scan and
+# lane pins take the shift mode's hold checks, as in the ECO.
+set setup_mark 5e-12
+set skew_hold_mark 5e-12
+set skew_master [$db findMaster BUFx2_ASAP7_75t_L]
+set worst_setup [sta::worst_slack_cmd max]
+note [format "worst setup %.1f ps at SS on the extraction" [expr {1e12 * $worst_setup}]]
+unset_case_analysis [get_ports scan_en]
+time_scan_heads
+
+# Data cells on a path that the ECO's swaps could speed: LVT cells with an
+# SLVT twin, outside the clock trees, clock gates and hold cells
+proc swappable_cells {path_end} {
+    set count 0
+    foreach pin [[$path_end path] pins] {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [$db_pin getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set inst [$db_pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match clk* [$inst getName]] || [regexp {^(ICG|HB)} $master]} {
+            continue
+        }
+        if {[string match *_ASAP7_75t_L $master]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Room on the paths that a register launches, in s: the worst slack less
+# the setup mark, and 4 ps for each LVT cell that the ECO could swap on that
+# path. A swap to SLVT takes about a fifth off a cell's delay at SS, and the
+# cells on these paths take 25 to 130 ps, so 4 ps is the least a swap gains.
+proc launch_room {inst} {
+    set paths [find_timing_paths -from [sta_pin [$inst findITerm CLK]] -path_delay max \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return 1.0
+    }
+    set path_end [lindex $paths 0]
+    return [expr {[$path_end slack] - $::setup_mark + 4e-12 * [swappable_cells $path_end]}]
+}
+
+# Worst hold slack at a pin over the corners, in s; 1 s where untimed
+proc hold_slack {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return 1.0
+    }
+    set slack [get_property [sta_pin $iterm] slack_min]
+    if {![string is double -strict $slack]} {
+        return 1.0
+    }
+    return [expr {1e-12 * $slack}]
+}
+
+# Clock arrival at a register's clock pin at one corner, in s
+proc clock_pin_arrival {inst corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta_pin [$inst findITerm CLK]] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise]
+    dict for {clock corners} $found {
+        return [dict get $corners $corner]
+    }
+    error "no clock arrival at [$inst getName]/CLK"
+}
+
+set skew_candidates {}
+set skew_ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $setup_mark -sort_by_slack]
+set skew_swappable 0
+set skew_no_room 0
+set skew_found {}
+foreach path_end $skew_ends {
+    if {[swappable_cells $path_end]} {
+        incr skew_swappable
+        continue
+    }
+    set db_pin [sta::sta_to_db_pin [lindex [[$path_end path] pins] 0]]
+    if {$db_pin eq "NULL" || [[$db_pin getMTerm] getName] ne "D"} {
+        incr skew_no_room
+        continue
+    }
+    set inst [$db_pin getInst]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || [[$clock_iterm getNet] getFirstOutput] eq "NULL"} {
+        incr skew_no_room
+        continue
+    }
+    lappend skew_found $inst [expr {$setup_mark - [$path_end slack]}]
+}
+# A search for paths deletes the path ends of the one before, so the paths
+# each register launches are found once the endpoints are read
+foreach {inst need} $skew_found {
+    set out_room [launch_room $inst]
+    set hold_room [expr {[hold_slack $inst D] - $skew_hold_mark}]
+    dict set skew_candidates [$inst getName] [list $inst $need $out_room $hold_room]
+}
+note [format "%d endpoints under the %.0f ps setup mark: %d with LVT cells left to the ECO, %d registers with SLVT paths, %d not at a register D pin" \
+    [llength $skew_ends] [expr {1e12 * $setup_mark}] $skew_swappable [dict size $skew_candidates] $skew_no_room]
+set repair_setup [expr {[dict size $skew_candidates] > 0}]
 
 # Leave the routed database as it is when nothing is over a mark
 if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops] && !$repair_setup} {
@@ -297,50 +403,118 @@ foreach {inst slack} $short_flops {
 note [format "%d signal nets split, %d clock leaves given a twin, %d lane capture flops padded, %d buffers" \
     [expr {[llength $signal_nets] / 2}] [expr {[llength $clock_nets] / 2}] $padded $added]
 
-# Setup: sizing and buffering, with every change found by comparing the
-# netlist before and after
+# Setup: the chosen registers take their clock through a delay buffer
+# Registers on one leaf net share a buffer beside them, up to 24 of them.
+# The largest delay that any moved register sees, at SS and at FF, is the
+# one each register's room is held against: a register without room for it
+# on its launched paths or at D goes back to its leaf net, as does one whose
+# D pin then misses the hold mark. A scan step into a moved register that
+# misses the mark gets delay cells ahead of SI, 15 ps each at FF.
 if {$repair_setup} {
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+    set by_leaf {}
+    dict for {name entry} $skew_candidates {
+        set inst [lindex $entry 0]
+        dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] $entry
     }
-    set net_pins {}
-    foreach net [$block getNets] {
+    set before_arrival {}
+    dict for {name entry} $skew_candidates {
+        set inst [lindex $entry 0]
+        dict set before_arrival $name [list [clock_pin_arrival $inst slow] [clock_pin_arrival $inst fast]]
+    }
+    set moved {}
+    set skew_buffers {}
+    dict for {leaf entries} $by_leaf {
+        set net [$block findNet $leaf]
         set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        foreach entry $entries {
+            lappend pins [[lindex $entry 0] findITerm CLK]
         }
-        dict set net_pins [$net getName] [lsort $pins]
-    }
-    # Buffer removal stays off: the tree stage's scan hop buffers and lane
-    # pads are hold cells that setup repair would see as spare buffers.
-    repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_buffer_removal -verbose
-    set new_cells 0
-    set resized 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            lappend new_insts $inst
-            incr new_cells
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend new_insts $inst
-            incr resized
+        set groups [group_loads $pins [expr {int(ceil([llength $pins] / 24.0))}]]
+        foreach group $groups {
+            lassign [group_centre $group] gx gy
+            set location [list [expr {$gx - [$skew_master getWidth] / 2}] [expr {$gy - [$skew_master getHeight] / 2}]]
+            set branch [add_buffer $skew_master $net $location clkskew CLOCK]
+            lappend skew_buffers [lindex $new_insts end]
+            move_loads $group $branch
+            foreach iterm $group {
+                lappend moved [[$iterm getInst] getName]
+            }
         }
     }
-    set changed 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    # Delays the moved registers see
+    set slow_delays {}
+    set fast_delays {}
+    foreach name $moved {
+        set inst [$block findInst $name]
+        lassign [dict get $before_arrival $name] slow fast
+        lappend slow_delays [expr {[clock_pin_arrival $inst slow] - $slow}]
+        lappend fast_delays [expr {[clock_pin_arrival $inst fast] - $fast}]
+    }
+    set slow_delay [tcl::mathfunc::max {*}$slow_delays]
+    set fast_delay [tcl::mathfunc::max {*}$fast_delays]
+    note [format "%d registers on %d delay buffers %s: clock later by %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+        [llength $moved] [llength $skew_buffers] [$skew_master getName] \
+        [expr {1e12 * [tcl::mathfunc::min {*}$slow_delays]}] [expr {1e12 * $slow_delay}] \
+        [expr {1e12 * [tcl::mathfunc::min {*}$fast_delays]}] [expr {1e12 * $fast_delay}]]
+    # Back to the leaf net where the room is short, or D hold now misses
+    set returned 0
+    foreach name $moved {
+        set entry [dict get $skew_candidates $name]
+        lassign $entry inst need out_room hold_room
+        set clock_iterm [$inst findITerm CLK]
+        set reason ""
+        if {$out_room < $slow_delay} {
+            set reason [format "launched paths have %.1f ps of room" [expr {1e12 * $out_room}]]
+        } elseif {$hold_room < $fast_delay || [hold_slack $inst D] < $skew_hold_mark} {
+            set reason [format "D hold slack %.1f ps after the delay" [expr {1e12 * [hold_slack $inst D]}]]
         }
-        if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
-            dict set touched $name $net
-            incr changed
+        if {$reason ne ""} {
+            set buffer_net [$clock_iterm getNet]
+            set leaf [[[[$buffer_net getFirstOutput] getInst] findITerm A] getNet]
+            $clock_iterm disconnect
+            $clock_iterm connect $leaf
+            incr returned
+            note "register $name stays on its leaf: $reason"
         }
     }
-    note [format "setup repair: %d new cells, %d cells resized, %d nets changed, worst setup %.1f ps estimated" \
-        $new_cells $resized $changed [expr {1e12 * [sta::worst_slack_cmd max]}]]
+    # Buffers left with no load go
+    set kept {}
+    foreach buffer $skew_buffers {
+        set out_net [[$buffer findITerm Y] getNet]
+        if {[llength [loads_of $out_net]] == 0} {
+            set name [$buffer getName]
+            set new_insts [lsearch -all -inline -not -exact $new_insts $buffer]
+            dict unset touched [$out_net getName]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out_net
+        } else {
+            lappend kept $buffer
+        }
+    }
+    # Scan steps into moved registers that now miss hold
+    set hold_cell [$db findMaster HB1xp67_ASAP7_75t_L]
+    set scan_pads 0
+    foreach buffer $kept {
+        foreach iterm [loads_of [[$buffer findITerm Y] getNet]] {
+            set inst [$iterm getInst]
+            set slack [hold_slack $inst SI]
+            if {$slack >= $skew_hold_mark} {
+                continue
+            }
+            set count [expr {int(ceil(($skew_hold_mark - $slack) / 15e-12))}]
+            set si [$inst findITerm SI]
+            for {set index 0} {$index < $count} {incr index} {
+                set branch [add_buffer $hold_cell [$si getNet] [centre $inst] skewpad SIGNAL]
+                move_loads [list $si] $branch
+                incr scan_pads
+            }
+            note [format "scan step into %s: hold slack %.1f ps, %d delay cells ahead of SI" \
+                [$inst getName] [expr {1e12 * $slack}] $count]
+        }
+    }
+    note [format "useful skew: %d registers clocked later on %d buffers, %d back on their leaf, %d scan delay cells; worst setup %.1f ps, hold %.1f ps estimated" \
+        [expr {[llength $moved] - $returned}] [llength $kept] $returned $scan_pads \
+        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
 
 # Legalize the new buffers alone
