@@ -12,7 +12,11 @@ Figures on this page come from release 1.0 (the final layout eco-6 on
 repair-3), measured by the project's own checks (own-6), by sign-off
 (signoff-L, and clocks-L, its clock check run again with every item
 printed) and in the hand-off views (views-1); ``runs/release_1.0.rst``
-records that run.
+records that run. Release 1.1 (ca4c0ae, ``runs/release_1.1.rst``) changed only
+the clocks of 111 dispatch registers inside the block; its own checks
+(own-7) gave the same figures, and its view check (views-2) the same 22
+results, with 132,909 netlist instances. The port figures on this page were
+not compared one by one with the views of release 1.1.
 
 Hand-off views
 --------------

@@ -216,6 +216,40 @@ clocks-L  2623e32   clock check on eco-6    \-        \-        \-      \-      
 ci-10     2623e32   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 49 min 29 s; placement
                                                                                        started 14 min in; clocks-L ran beside it for
                                                                                        its first 18 min
+skew-1    a0b0626   what-if on route-6      -15.8     \-        +3.2    \-        \-   212 endpoints under 10 ps at SS, of which the
+                    (extracted)                                                        key register file reads into dispatch head
+                                                                                       have every data cell SLVT; the head
+                                                                                       registers' launched paths keep 13.2 ps or
+                                                                                       more, D hold 33.2 ps at FF; BUFx2 trial on
+                                                                                       bank 3: 18.5 to 25.9 ps later at SS
+repair-4  55815ba*  repair stage on a copy  \-        \-        \-      \-        0    useful skew: 111 head registers on 28 BUFx2
+                    of route-6                                                         buffers, 16 scan delay cells; 2 signal nets
+                                                                                       split; 94 nets routed again; 56 min
+eco-7     55815ba*  timing ECO and final    +2.8      0.0       +2.0    \-        \-   -21.2 ps before the ECO; 476 cells to SLVT, 1
+                    on repair-4                                                        taken back for hold; final 9 min
+signoff   55815ba   slack, clocks,          +2.79     \-        +1.96   \-        \-   slack fails only on the stale pending setup
+-M                  electrical on eco-7                                                row (then taken out); clocks 40 of 40,
+                                                                                       electrical 13 of 13; hold at FF on the scan
+                                                                                       step into head[67]
+repair-5  ca4c0ae   repair stage (release   \-        \-        \-      \-        0    as repair-4: 111 registers on 28 BUFx2, later
+                    1.1)                                                               by 18.5 to 25.9 ps at SS and 10.2 to 14.5 at
+                                                                                       FF, none taken back, 16 scan delay cells; 2
+                                                                                       signal nets split; 94 nets routed again; 59
+                                                                                       min, CI beside it
+eco-8     ca4c0ae   timing ECO and final    +2.8      0.0       +2.0    \-        \-   -21.2 ps before the ECO; 476 cells to SLVT, 1
+                    (release 1.1)                                                      taken back for hold; 22 min with the final
+                                                                                       stage
+signoff   ca4c0ae   whole sign-off          +2.79     \-        +1.96   \-        0    SIGNOFF PASS: 28 pass, 6 N/A; recorded in
+-N                  (release 1.1), lock                                                runs/signoff.csv; hold at FF on the scan step
+                    compared                                                           into head[67]; 58 min
+own-7     ca4c0ae   own checks on eco-8     \-        \-        \-      \-        \-   51 items pass, every figure as own-6; 37 min
+scan-7    ca4c0ae   scan shift on eco-8     \-        \-        \-      \-        \-   13 chains pass, 407 s
+xcheck-5  ca4c0ae   four-state reset check  \-        \-        \-      \-        \-   no control output unknown in 2,000 ns after
+                                                                                       reset
+views-2   ca4c0ae   views on eco-8          \-        \-        \-      \-        \-   every view; view check 22 pass, 505 arcs
+                                                                                       within 3 ps of flat timing; 39 min
+ci-11     ca4c0ae   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 44 min 35 s, beside the
+                                                                                       release run's repair stage and ECO
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
@@ -228,8 +262,9 @@ Records
 
 Short report excerpts of the runs are in ``runs/excerpts/``.
 ``runs/signoff.csv`` is written by ``signoff run signoff/rua.toml --record``
-(signoff-L, release 1.0), and later runs compare their main figures with it.
+(signoff-N, release 1.1), and later runs compare their main figures with it.
 
+- `Release 1.1 <release_1.1.rst>`_
 - `Release 1.0 <release_1.0.rst>`_
 
 

@@ -4,16 +4,16 @@ rua,bench_packer_peak_rows,75
 rua,bench_steady_end_ns,11057
 rua,bench_steady_start_ns,3057
 rua,bench_updates_per_kcycle,1000
-rua,cell_area_um2,20604
+rua,cell_area_um2,20605.6
 rua,core_area_um2,35727.5
 rua,die_area_um2,36145.5
 rua,excepted_endpoints,1008
 rua,exceptions,13
-rua,hold_slack_ns,0.003457
+rua,hold_slack_ns,0.001957
 rua,max_delays_ns,1
 rua,period_ns,1
-rua,power_mw,95.5751
-rua,setup_slack_ns,-0.015451
+rua,power_mw,95.6175
+rua,setup_slack_ns,0.002794
 rua,synth_cells,128567
 rua,timed_endpoints,108770
-rua,wire_length_um,865750
+rua,wire_length_um,865764
