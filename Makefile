@@ -57,10 +57,11 @@ stamp-test:
 	scripts/stamp_selftest.sh $(BUILD)/stamp_test
 
 # Everything CI runs
-# Only the checks of the placed database wait for placement, so .ci/run starts
-# the targets with make -j3. Placement comes first to start synthesis at once,
-# and each tool keeps its pinned thread count.
-ci: place check-design xcheck stamp-test check-place early check-floorplan
+# CI takes the flow through legalization, without timing repair. Only the
+# checks of the placed database wait for it, so .ci/run starts the targets
+# with make -j3. Placement comes first to start synthesis at once, and each
+# tool keeps its pinned thread count.
+ci: place-global check-design xcheck stamp-test check-place early check-floorplan
 
 test: ci
 
@@ -70,7 +71,7 @@ clean:
 # Take the stage outputs of a build folder made before the content stamps as
 # built from the inputs of this checkout. The outputs are touched in stage
 # order, after the stamps. Use it only on a folder known to match the checkout.
-STAGE_OUTPUTS := synth.v 2_1_floorplan.odb 2_2_pdn.odb 2_3_scan.odb 3_place.odb 4_cts.odb \
+STAGE_OUTPUTS := synth.v 2_1_floorplan.odb 2_2_pdn.odb 2_3_scan.odb 3_1_global.odb 3_place.odb 4_cts.odb \
     5_route.odb 5_route.spef 5_2_repair.odb 5_eco_swaps.txt 6_final.odb
 
 .PHONY: adopt-build
@@ -83,8 +84,8 @@ adopt-build:
 include $(wildcard mk/*.mk)
 
 # Constraints and taps on the placed database
-early: $(BUILD_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb
+early: $(BUILD_DIR)/3_1_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_1_global.odb
 
 # Whole sign-off of the final layout, the project's own checks and the views
 # The sign-off run, the own checks and the views run side by side, and every

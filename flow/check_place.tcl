@@ -11,8 +11,8 @@ proc fail {message} {
 # Read the constraints into a fresh session and count the warnings they raise
 # A warning while reading the SDC means an object that matches nothing.
 read_libraries
-read_db $build_dir/3_place.odb
-set sdc_log $build_dir/reports/3_place_sdc.log
+read_db $build_dir/3_1_global.odb
+set sdc_log $build_dir/reports/3_1_global_sdc.log
 file mkdir $build_dir/reports
 log_begin $sdc_log
 read_sdc $::env(PROJECT_ROOT)/constraints/rua_func.sdc
@@ -31,7 +31,7 @@ estimate_parasitics -placement
 # The first flop of each chain takes SI straight from its scan_in port, which
 # functional mode bounds by set_max_delay alone and shift mode times, so those
 # SI pins are the only endpoints that may stay unconstrained here.
-set setup_log $build_dir/reports/3_place_check_setup.log
+set setup_log $build_dir/reports/3_1_global_check_setup.log
 sta::redirect_file_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 sta::redirect_file_end

@@ -329,6 +329,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Stop here for the checks of a legal placement
+# CI holds the constraints, supplies and floorplan to their targets on this
+# database and needs no timing repair.
+if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
+    global_connect
+    write_stage 3_1_global
+    exit
+}
+
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

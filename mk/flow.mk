@@ -65,7 +65,7 @@ STAGE_SETTINGS := FLOW_HOME NUM_CORES DONT_USE_CELLS OPENROAD_VERSION FLOW_VERSI
 
 CONSTRAINTS := constraints/rua_func.sdc constraints/rua_common.tcl /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn scan place check-floorplan check-place picture clean-flow
+.PHONY: synth floorplan pdn scan place place-global check-floorplan check-place picture clean-flow
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -76,6 +76,7 @@ pdn: $(BUILD_DIR)/2_2_pdn.odb
 scan: $(BUILD_DIR)/2_3_scan.odb
 
 place: $(BUILD_DIR)/3_place.odb
+place-global: $(BUILD_DIR)/3_1_global.odb
 
 # Synthesis
 SYNTH_INPUTS := flow/config.mk flow/rua_clock_gate_asap7.v design.json $(RTL_FILES) $(CONSTRAINTS)
@@ -116,14 +117,21 @@ PLACE_STAMP := $(call stamp,place,$(PLACE_INPUTS),$(STAGE_SETTINGS),$(SCAN_STAMP
 $(BUILD_DIR)/3_place.odb: $(PLACE_STAMP) $(BUILD_DIR)/2_3_scan.odb
 	$(call run_stage,place.tcl,3_place)
 
+# Placement through legalization, without timing repair, for CI's checks
+PLACE_GLOBAL_STAMP := $(call stamp,place_global,$(PLACE_INPUTS),$(STAGE_SETTINGS),$(SCAN_STAMP))
+RUN_PLACE_GLOBAL = scripts/flow_vars.sh $(BUILD_DIR) && PLACE_GLOBAL_ONLY=1 $(STAGE_ENV) \
+    $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+$(BUILD_DIR)/3_1_global.odb: $(PLACE_GLOBAL_STAMP) $(BUILD_DIR)/2_3_scan.odb
+	$(call run_stage,place.tcl,3_1_global,$(RUN_PLACE_GLOBAL))
+
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN_INPUTS := scripts/check_floorplan.tcl flow/common.tcl
-CHECK_FLOORPLAN_STAMP := $(call stamp,check_floorplan,$(CHECK_FLOORPLAN_INPUTS),$(STAGE_SETTINGS),$(PLACE_STAMP))
+CHECK_FLOORPLAN_STAMP := $(call stamp,check_floorplan,$(CHECK_FLOORPLAN_INPUTS),$(STAGE_SETTINGS),$(PLACE_GLOBAL_STAMP))
 
 check-floorplan: $(CHECK_DIR)/check_floorplan.log
 	@echo "check-floorplan: passed, log in $<"
 
-$(CHECK_DIR)/check_floorplan.log: $(CHECK_FLOORPLAN_STAMP) $(BUILD_DIR)/3_place.odb
+$(CHECK_DIR)/check_floorplan.log: $(CHECK_FLOORPLAN_STAMP) $(BUILD_DIR)/3_1_global.odb
 	$(call run_check,scripts/check_floorplan.tcl)
 
 clean-flow:
@@ -131,12 +139,12 @@ clean-flow:
 
 # Constraints, macros and supplies of the placed design
 CHECK_PLACE_INPUTS := flow/check_place.tcl flow/common.tcl $(CONSTRAINTS)
-CHECK_PLACE_STAMP := $(call stamp,check_place,$(CHECK_PLACE_INPUTS),$(STAGE_SETTINGS),$(PLACE_STAMP))
+CHECK_PLACE_STAMP := $(call stamp,check_place,$(CHECK_PLACE_INPUTS),$(STAGE_SETTINGS),$(PLACE_GLOBAL_STAMP))
 
 check-place: $(CHECK_DIR)/check_place.log
 	@echo "check-place: passed, log in $<"
 
-$(CHECK_DIR)/check_place.log: $(CHECK_PLACE_STAMP) $(BUILD_DIR)/3_place.odb
+$(CHECK_DIR)/check_place.log: $(CHECK_PLACE_STAMP) $(BUILD_DIR)/3_1_global.odb
 	$(call run_check,flow/check_place.tcl)
 
 # Layout picture of the placed design, cells coloured by band

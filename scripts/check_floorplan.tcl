@@ -1,7 +1,7 @@
 # Skalica-RUA floorplan and scan check
 
 source [file join [file dirname [info script]] .. flow common.tcl]
-set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_place.odb"}]
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_1_global.odb"}]
 puts "check: $database"
 read_db $database
 
