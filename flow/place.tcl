@@ -136,6 +136,7 @@ puts "[llength $pinned] port flops placed at their pins"
 
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+puts "place: global placement after [expr {[clock seconds] - $stage_start}] s"
 foreach inst $pinned {
     $inst setPlacementStatus PLACED
 }
@@ -313,6 +314,7 @@ proc stitch_stripes {first chains flops} {
 }
 stitch_stripes 0 $free_chains $free_flops
 stitch_stripes $free_chains $gated_chains $gated_flops
+puts "place: scan stitching after [expr {[clock seconds] - $stage_start}] s"
 
 # Free the scan enable for repair
 # Case analysis holds scan_en in both modes, which would leave its 27,000
@@ -323,11 +325,13 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+puts "place: port buffers and design repair after [expr {[clock seconds] - $stage_start}] s"
 
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+puts "place: legalization after [expr {[clock seconds] - $stage_start}] s"
 
 # Stop here for the checks of a legal placement
 # CI holds the constraints, supplies and floorplan to their targets on this
@@ -342,6 +346,7 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "place: setup and hold repair after [expr {[clock seconds] - $stage_start}] s"
 detailed_placement
 
 # Repair what hold buffers and legalization took back from setup

@@ -250,6 +250,13 @@ views-2   ca4c0ae   views on eco-8          \-        \-        \-      \-      
                                                                                        within 3 ps of flat timing; 39 min
 ci-11     ca4c0ae   CI on a clean clone     +0.4      0.0       +9.9    \-        \-   all steps pass, 44 min 35 s, beside the
                                                                                        release run's repair stage and ECO
+place-g1  3df852a   place-global trial      \-        \-        \-      \-        \-   from release 1.0 scan database:
+                                                                                       3_1_global.odb in 21 min 32 s, its checks and
+                                                                                       signoff --early pass in 4 min 48 s more
+ci-12     3df852a   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 36 min 11 s with placement
+                                                                                       through legalization only, beside the release
+                                                                                       run's placement and clock tree
+                                                                                       (runs/ci_time.rst)
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
@@ -266,8 +273,7 @@ Short report excerpts of the runs are in ``runs/excerpts/``.
 
 - `Release 1.1 <release_1.1.rst>`_
 - `Release 1.0 <release_1.0.rst>`_
-
-
+- `CI time <ci_time.rst>`_
 - `Queue depth and size <queue_depth.rst>`_
 - `Drops during a flush <flush_drops.rst>`_
 - `Mutants <mutants.rst>`_
