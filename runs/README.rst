@@ -257,6 +257,9 @@ ci-12     3df852a   CI on a clean clone     \-        \-        \-      \-      
                                                                                        through legalization only, beside the release
                                                                                        run's placement and clock tree
                                                                                        (runs/ci_time.rst)
+ci-13     e708bd9   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 34 min 58 s beside the
+                                                                                       release run's routing; global placement 1,003
+                                                                                       s of the 1,183 s place-global step
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

@@ -6,32 +6,43 @@ through placement with its checks, the sign-off command's design checks
 (lock, design, bench, coverage, mutants), and the four-state and stamp
 self-tests. The times below come from the ``$(date +%T)`` line that each
 stage prints and from the sign-off command's own item times, in the logs of
-two CI runs on clean clones with an empty HOME.
+three CI runs on clean clones with an empty HOME.
 
 Where the time goes
 -------------------
 
 ci-11 (ca4c0ae) ran beside the release run's repair stage and ECO, and ci-12
 (3df852a) beside the release run's placement and clock tree stage and one
-four-thread placement trial, so both ran on a loaded machine.
+four-thread placement trial. All three ran on a loaded machine.
 
-=====================================  ==============  ==============
-Step                                   ci-11           ci-12
-=====================================  ==============  ==============
-Synthesis (ORFS, Yosys and ABC)        7 min 41 s      6 min 37 s
-Floorplan, power grid, scan swap       4 min 6 s       3 min 51 s
-Placement, the whole stage             26 min 57 s     \-
-Placement through legalization         \-              20 min 47 s
-Placed-design, floorplan checks and    5 min 48 s      4 min 57 s
+=====================================  ==============  ==============  ==============
+Step                                   ci-11           ci-12           ci-13
+=====================================  ==============  ==============  ==============
+Synthesis (ORFS, Yosys and ABC)        7 min 41 s      6 min 37 s      7 min 5 s
+Floorplan, power grid, scan swap       4 min 6 s       3 min 51 s      3 min 46 s
+Placement, the whole stage             26 min 57 s     \-              \-
+Placement through legalization         \-              20 min 47 s     19 min 46 s
+Placed-design, floorplan checks and    5 min 48 s      4 min 57 s      4 min 19 s
 ``signoff --early`` (side by side)
-**Critical path, total**               **44 min 35 s** **36 min 11 s**
-Design checks (in parallel): bench,    17 min 8 s      15 min 29 s
+**Critical path, total**               **44 min 35 s** **36 min 11 s** **34 min 58 s**
+Design checks (in parallel): bench,    17 min 8 s      15 min 29 s     15 min 50 s
 coverage, mutants
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+
+ci-13 (e708bd9) ran beside the release run's routing stage. Its placement
+log gives the steps inside the 19 min 46 s::
+
+    place: global placement after 1003 s
+    place: scan stitching after 1013 s
+    place: port buffers and design repair after 1170 s
+    place: legalization after 1183 s
+
+Global placement, with its two timing-driven rounds of design repair (4,800
+and 92 buffers), is 16 min 43 s of it, reading the database included.
 
 The placement stage is the critical path. Synthesis, the floorplan steps and
-the checks after placement together take about 15 minutes of it, and the sign-off
-command's design checks finish well inside the placement.
+the checks after placement together take about 15 minutes of it, and the
+sign-off command's design checks finish well inside the placement.
 
 What changed
 ------------
@@ -42,22 +53,21 @@ which CI does not need. ``flow/place.tcl`` now stops after the first
 legalization when ``PLACE_GLOBAL_ONLY`` is set and writes ``3_1_global.odb``
 (``make place-global``); the placed-design check, the floorplan check and
 ``signoff --early`` read that database. The full stage runs the same commands
-in the same order, so ``3_place.odb`` is unchanged. A trial from release
+in the same order (the added lines only print), so its ``3_place.odb`` should
+not change; the full stage of 3df852a or later was not run. A trial from release
 1.0's scan database (beside the release run's placement) took 21 min 32 s
 to ``3_1_global.odb`` and 4 min 48 s more for its checks, and every check
 passed.
 
-ci-12 took 36 min 11 s against 44 min 35 s. The landing CI of ca97b26, which
-still ran the whole place stage, took 35 min 7 s (2,107 s, as CI reported it).
+ci-12 took 36 min 11 s and ci-13 34 min 58 s, against 44 min 35 s for
+ci-11. The landing CI of ca97b26, which still ran the whole place stage, took
+35 min 7 s (2,107 s, as CI reported it).
 
 Still open
 ----------
 
 CI stays over its aim, and ``ci_time`` stays in ``signoff/pending``. Global
-placement with timing-driven net weights takes about 20 minutes of the
-remaining path on this machine. It was not split further: place.tcl now
-prints the time after global placement, stitching, design repair and
-legalization, so the next CI log shows how much of it is the timing-driven
-virtual repair. Running CI's placement with more threads, or without
-timing-driven weights, was not tried; either would give a placement other
-than the flow's.
+placement with its timing-driven rounds takes about 17 minutes of the
+remaining path on a loaded machine, and synthesis about 7. Running CI's
+placement with more threads, or without the timing-driven rounds, was not
+tried; either would give a placement other than the flow's.

@@ -105,9 +105,9 @@ figures of release 1.0 and signoff-K beside its own, is
     40 ps of hold for a lockup latch) were chosen, not derived; the
     floorplan check does not trace the chains after the tree (the scan
     shift simulation does).
-11. CI passes but is slow against an aim of 20 min: 36 min 11 s on 3df852a
-    (ci-12), which takes placement only through legalization, against
-    44 min 35 s before (ci-11). Global placement takes about 20 min of it
+11. CI passes but is slow against an aim of 20 min: 34 min 58 s on e708bd9
+    (ci-13), which takes placement only through legalization, against
+    44 min 35 s before (ci-11). Global placement takes about 17 min of it
     (runs/ci_time.rst). Listed as `ci_time` in `signoff/pending`.
 
 The story of each class before and after is in [runs/release_1.1.rst](runs/release_1.1.rst)
