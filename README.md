@@ -72,7 +72,7 @@ figures of release 1.0 and signoff-K beside its own, is
 | Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-N | ca4c0ae | |
 | Hand-off views and their check | all pass | 22 of 22 | views-2 | ca4c0ae | met |
 | Units in their floorplan bands | held | not held (`band_contents`) | bands-1, column-1 | 4ae838f | open |
-| CI on a clean clone | passes, aim 20 min | passes in 44 min 35 s | ci-11 | ca4c0ae | open (time) |
+| CI on a clean clone | passes, aim 20 min | passes in 34 min 58 s | ci-13 | e708bd9 | open (time) |
 
 ## Open
 
