@@ -260,6 +260,16 @@ ci-12     3df852a   CI on a clean clone     \-        \-        \-      \-      
 ci-13     e708bd9   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 34 min 58 s beside the
                                                                                        release run's routing; global placement 1,003
                                                                                        s of the 1,183 s place-global step
+bands-2   ca97b26*  placement with band     \-        \-        \-      \-        \-   stopped at the first legalization (DPL-0017),
+                    regions tiling the                                                 regions 60 to 67% full; cause traced in the
+                    core                                                               legalizer (runs/bands.rst)
+bands-3   ca97b26*  placement with band     -0.4      -0.4      +9.9    0         \-   23,030 um2; HPWL 711,302 um (+2.8%), global
+                    regions                                                            route 1,085,580 um (+1.2%), regions hold 99.6
+                                                                                       to 100%; 56.5 min at 4 threads;
+                                                                                       runs/bands/bands-3.patch
+column-2  ca97b26*  placement, dispatch     -2.0      -10.6     +9.3    4,055     \-   23,011 um2; HPWL 766,877 um (+10.8%), global
+                    and register file                                                  route 1,158,757 um; overflow beside the
+                    column                                                             column; runs/bands/column-2.patch
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

@@ -49,3 +49,122 @@ failed as it should::
 
     FAIL  die is the frozen outline of 155.304 x 232.740 um (36187 um2)
     floorplan check: 1 failed
+
+Regions that legalize
+---------------------
+
+Three more layouts were placed from release 1.0's synthesis, at four
+threads, with the floorplan, power grid and scan stages rerun (the scan
+database is byte-identical to release 1.0's). bands-2 gave each band a region
+and each bank row its own, tiling the core with no gap, and stopped as the
+earlier tries did. bands-3 and column-2 add the fix below. column-2 holds
+dispatch and the register file in an 11.88 um column down the middle of the
+bank band (x 59.40 to 71.28), sized from their synthesized area at 54%, with
+each bank row in two boxes around it. The code of each run is kept as
+``runs/bands/bands-3.patch`` and ``runs/bands/column-2.patch`` against the
+flow of e7cfa8a; it is not in the flow.
+
+Cause of DPL-0017
+~~~~~~~~~~~~~~~~~
+
+The regions were not full: after port buffering and design repair they
+held 60 to 67% of their area. A trace of the legalizer (``set_debug_level
+DPL place 1`` on a database saved before the first ``detailed_placement``)
+showed the first real failures. The DPL-0017 lines come from the
+legalizer's fallback for regions, which runs only after a member has failed
+its normal search and searches 27 um around a corner of the region, so the
+cell that they name is not the cause.
+
+1. A member that straddles the edge of its own region is pushed to the far
+   side of the edge before the search, and the search, held to the region,
+   then finds no site. 960 members were not wholly inside their region:
+   netlist cells that global placement left across an edge, repair buffers
+   (the first, a BUFx24 at x 9.6 um across the lanes and front edge at
+   10.368 um) and port buffers.
+2. A repair buffer on a bank macro is sent to the macro's nearest edge,
+   which for a key macro lies outside the bank row's region.
+
+The legalizer treats every region as a fence, whatever its type, so an
+INCLUSIVE region behaves as an EXCLUSIVE one, and a cell of no group may not
+use a site of any region. The fix therefore puts every placeable cell in a
+region: netlist cells by their unit, top-level and tie cells with a cell
+they connect to, and, before each ``detailed_placement``, every cell that
+repair added in the region it stands in. Every member is then moved wholly
+inside its region and off the macro keep-outs (5,081 cells before the first
+legalization of bands-3, 121 before the second, none before the third).
+The macro keep-outs are lifted during global placement (GPL-0301 counts each
+against every region) and the macros join their regions instead.
+Timing-driven global placement keeps its design repair virtual
+(``-keep_resize_below_overflow 0``), because the placer puts kept buffers in
+no region; repair after placement inserts them. The regions are dropped
+after the last legalization, so the later stages are free.
+
+Comparison
+~~~~~~~~~~
+
+Timing is the place stage's report at the slow corner (setup) and fast
+corner (hold). HPWL is the legalizer's figure after the last legalization.
+The global routes use the routing stage's layers and 0.25 adjustment,
+without pin access and with one extra congestion iteration, the same for all
+three; the free layout's total (1,073,176 um) is within 9 um of a route with
+pin access. Containment is each region's share of its units' cell area.
+
+==========  ==================  ================  ==========  =============  ========  ============  ============
+Run         Layout              WNS / TNS / hold  HPWL (um)   Global route   Overflow  Cell area     Containment,
+                                (ps)                          wire (um)                (um2)         worst region
+==========  ==================  ================  ==========  =============  ========  ============  ============
+place-13    free (release 1.0)  +0.4 / 0.0 / +9.9 692,122     1,073,176      0         22,252        12.0% (front)
+bands-3     bands, regions      -0.4 / -0.4 /     711,302     1,085,580      0         23,030        99.6% (south)
+                                +9.9
+column-2    column, regions     -2.0 / -10.6 /    766,877     1,158,757      4,055     23,011        99.0% (bank
+                                +9.3                                                                 rows 2, 3)
+bands-2     bands, regions      DPL-0017 at the first legalization
+==========  ==================  ================  ==========  =============  ========  ============  ============
+
+The bands cost 0.8 ps of worst slack (one endpoint inside bank row 1, a
+directory window register), 2.8% of HPWL, 1.2% of global-route wire and
+3.5% of cell area against the free placement, and hold every unit in its
+band. Before setup repair the region runs started at -648 ps (bands, the
+aligner's parity check on the lane FIFO read data) and -704 ps (column)
+against -119 ps for the free placement. The column splits each bank row's
+logic in two: global placement, which sees a region as its bounding box,
+put 14,240 bank cells into the column that the legalizer then moved out,
+and all 4,055 overflowed edges lie in strips either side of the column over
+its whole height. Dispatch shares 123 nets with each bank row and 107 with
+the aligner, but the bank rows' own loops set the clock, and cutting them
+costs more than the shorter dispatch buses gain. The worst congestion of the
+free and bands layouts is in the packer logic east of the packer macros
+(x 125 to 130 um, y 105 to 125 um), from a wire-density estimate, since the
+global router gives no congestion map without the GUI.
+
+The bands are the better layout. They are not yet the flow's: the clock
+tree, routing and sign-off have not been run on bands-3, the front band is
+the fullest region (67% after repair), and the difference in timing-driven
+placement (virtual repair) is untested after the clock tree.
+``band_contents`` stays open until a release is built with the regions.
+
+Region check
+~~~~~~~~~~~~
+
+The patches add an item to the floorplan check that fails a region holding
+less than 98% of its units' cell area (repair buffers named inside a unit
+came to at most 1.0% outside their region; the limit leaves twice that). On
+release 1.0's free placement it fails as it should::
+
+    regions
+      FAIL  lanes  region holds 41.2% of its units' cell area, limit 98%
+      FAIL  front  region holds 12.0% of its units' cell area, limit 98%
+      FAIL  packer region holds 85.5% of its units' cell area, limit 98%
+      FAIL  south  region holds 18.9% of its units' cell area, limit 98%
+      FAIL  bank0  region holds 67.9% of its units' cell area, limit 98%
+      FAIL  bank1  region holds 36.8% of its units' cell area, limit 98%
+      FAIL  bank2  region holds 53.1% of its units' cell area, limit 98%
+      FAIL  bank3  region holds 58.6% of its units' cell area, limit 98%
+    floorplan check: 8 failed
+
+On bands-3 every region passes (99.6 to 100.0%). On column-2 every region
+passes, and the existing band item fails the south strip, which without the
+register file starts at 48.3% against the block's 54%.
+
+Run times at four threads: bands-3 56.5 min, column-2 64.5 min for the place
+stage, beside the release run.

@@ -71,14 +71,18 @@ figures of release 1.0 and signoff-K beside its own, is
 | Static IR drop at TT | 3% per rail | 0.85% | signoff-N | ca4c0ae | met |
 | Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-N | ca4c0ae | |
 | Hand-off views and their check | all pass | 22 of 22 | views-2 | ca4c0ae | met |
-| Units in their floorplan bands | held | not held (`band_contents`) | bands-1, column-1 | 4ae838f | open |
+| Units in their floorplan bands | held | not held in the flow (`band_contents`); with band regions at placement 99.6 to 100% held, -0.4 ps | bands-3 | ca97b26 with runs/bands/bands-3.patch | open |
 | CI on a clean clone | passes, aim 20 min | passes in 34 min 58 s | ci-13 | e708bd9 | open (time) |
 
 ## Open
 
-1. **Bands** (`band_contents`): placement does not hold the aligner,
-   dispatch and register file to their bands; regions for the bands and for
-   a central column both stopped in detailed placement (runs/bands.rst).
+1. **Bands** (`band_contents`): the flow's placement does not hold the
+   aligner, dispatch and register file to their bands. Band regions that
+   tile the core now legalize (bands-3: -0.4 ps at placement, 2.8% more
+   wire, no global-route overflow, every region 99.6 to 100% held), and a
+   central column loses to them (column-2). The region code is kept in
+   runs/bands/ and is not yet in the flow, since no clock tree, routing or
+   sign-off has run on it (runs/bands.rst).
 2. Hold at FF is +1.96 ps, on the scan step into a dispatch head register
    that the repair stage clocks later; that is 0.29 ps thinner than
    signoff-K and 1.5 ps thinner than release 1.0. The repair stage judged
