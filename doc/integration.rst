@@ -16,7 +16,11 @@ records that run. Release 1.1 (ca4c0ae, ``runs/release_1.1.rst``) changed only
 the clocks of 111 dispatch registers inside the block; its own checks
 (own-7) gave the same figures, and its view check (views-2) the same 22
 results, with 132,909 netlist instances. The port figures on this page were
-not compared one by one with the views of release 1.1.
+not compared one by one with the views of release 1.1. Release 1.2
+(ca97b26, ``runs/release_1.2.rst``) is the same flow run from an empty build
+folder; its own checks (own-8) differ from own-7 only in lane 2's skew at SS
+(16.7 against 16.6 ps), and its view check (views-3) gave the same 22
+results.
 
 Hand-off views
 --------------

@@ -270,6 +270,29 @@ bands-3   ca97b26*  placement with band     -0.4      -0.4      +9.9    0       
 column-2  ca97b26*  placement, dispatch     -2.0      -10.6     +9.3    4,055     \-   23,011 um2; HPWL 766,877 um (+10.8%), global
                     and register file                                                  route 1,158,757 um; overflow beside the
                     column                                                             column; runs/bands/column-2.patch
+synth-7   ca97b26   make signoff in a       \-        \-        \-      \-        \-   release 1.2; 128,567 cells; netlist as
+                    clean clone, empty                                                 synth-6 but for the clone's path in source
+                    build folder                                                       attributes; 7 min
+place-14  ca97b26   floorplan to placement  +0.4      0.0       +9.9    \-        \-   every database byte for byte as release 1.0's
+                                                                                       (place-13); 30 min
+cts-10    ca97b26   clock tree              -0.9      \-        -0.5    \-        \-   reports as cts-9; the database differs from
+                                                                                       it in the orientation of two cells; 50 min
+route-7   ca97b26   routing and extraction  -15.8     \-        \-      0         0    global route as route-6; detailed route
+                                                                                       differs (45,039 against 45,055 after the
+                                                                                       first pass), 0 violations; 134 min
+repair-6  ca97b26   repair stage            \-        \-        \-      \-        0    as repair-5: 2 nets split, 111 registers on
+                                                                                       28 buffers, 16 scan delay cells; 55 min
+eco-9     ca97b26   timing ECO and final    +2.7      0.0       +2.0    \-        \-   -21.8 ps before, 477 SLVT swaps, 1 taken back
+                                                                                       for hold; 11 min
+signoff-  ca97b26   whole sign-off          +2.74     \-        +1.96   \-        0    SIGNOFF PASS, 28 pass, 6 N/A, lock compared;
+O                   (--record)                                                         release 1.2 (runs/release_1.2.rst); 44 min
+own-8     ca97b26   own checks on eco-9     \-        \-        \-      \-        \-   51 items pass, as own-7 but lane 2 skew 16.7
+                                                                                       ps at SS; 27 min
+scan-8    ca97b26   scan shift on eco-9     \-        \-        \-      \-        \-   13 chains pass, 348 s
+xcheck-6  ca97b26   four-state reset check  \-        \-        \-      \-        \-   no control output unknown in 2,000 ns after
+                                                                                       reset
+views-3   ca97b26   views on eco-9          \-        \-        \-      \-        \-   every view; view check 22 pass, 505 arcs
+                                                                                       within 3 ps of flat timing; 34 min
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
@@ -282,8 +305,9 @@ Records
 
 Short report excerpts of the runs are in ``runs/excerpts/``.
 ``runs/signoff.csv`` is written by ``signoff run signoff/rua.toml --record``
-(signoff-N, release 1.1), and later runs compare their main figures with it.
+(signoff-O, release 1.2), and later runs compare their main figures with it.
 
+- `Release 1.2 <release_1.2.rst>`_
 - `Release 1.1 <release_1.1.rst>`_
 - `Release 1.0 <release_1.0.rst>`_
 - `CI time <ci_time.rst>`_

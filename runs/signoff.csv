@@ -12,8 +12,8 @@ rua,exceptions,13
 rua,hold_slack_ns,0.001957
 rua,max_delays_ns,1
 rua,period_ns,1
-rua,power_mw,95.6175
-rua,setup_slack_ns,0.002794
+rua,power_mw,95.6174
+rua,setup_slack_ns,0.002743
 rua,synth_cells,128567
 rua,timed_endpoints,108770
-rua,wire_length_um,865764
+rua,wire_length_um,865778

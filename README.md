@@ -11,66 +11,65 @@ register clock, four lane clocks and a scan shift mode.
 
 <img src="doc/img/rua_final.png" width="300" alt="Final layout, routing layers M2 to M7">
 
-The final GDS of release 1.1, routing layers only: M2 blue, M3 green, M4
+The final GDS of release 1.2, routing layers only: M2 blue, M3 green, M4
 orange, M5 red, M6 purple, M7 grey, the register file macros as white
 outlines (`make final-picture`). The placed cells coloured by unit are in
 [doc/img/rua_placed.png](doc/img/rua_placed.png) (`make picture`).
 
 ## Status
 
-**Release 1.1 (ca4c0ae): SIGNOFF PASS.** One `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of ca4c0ae, beside the specification's lock, built the
-layout to GDS and ran the whole sign-off (signoff-N, lock compared). Its
-build folder was a copy of release 1.0's, and make reran only the stages
-whose inputs changed by content (repair, timing ECO, final); a run of
-ca4c0ae from an empty build folder was not made. The scan shift simulation
-passes on all 13 chains (scan-7), as do the four-state reset check
-(xcheck-5), the own checks (own-7) and the check of the hand-off views
-(views-2). The verdict lines are in
-[runs/excerpts/signoff-N_verdict.txt](runs/excerpts/signoff-N_verdict.txt).
-Release 1.0 (13299ce, from an empty build folder) missed setup by 15.5 ps on
-the key register file reads into dispatch; release 1.1 closes that with
-useful skew in the repair stage. The RTL is frozen at 54391bf.
+**Release 1.2 (ca97b26): SIGNOFF PASS.** One `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of ca97b26, beside the specification's lock and from an
+empty build folder, built the layout to GDS and ran the whole sign-off
+(signoff-O, lock compared) in 5 h 44 min. The scan shift simulation passes
+on all 13 chains (scan-8), as do the four-state reset check (xcheck-6), the
+own checks (own-8) and the check of the hand-off views (views-3). The
+verdict lines are in
+[runs/excerpts/signoff-O_verdict.txt](runs/excerpts/signoff-O_verdict.txt).
+Its figures are within 0.1 ps of release 1.1's, which reused release 1.0's
+stages through extraction. Release 1.0 (13299ce) missed setup by 15.5 ps on
+the key register file reads into dispatch; releases 1.1 and 1.2 close that
+with useful skew in the repair stage. The RTL is frozen at 54391bf.
 
 ## Targets
 
 Every figure names its run and commit. All but the band and CI rows come
-from release 1.1: one `make signoff SIGNOFF_ARGS=--record` in a clean clone
-of ca4c0ae, with the lock compared. Run names are those of
-[runs/README.rst](runs/README.rst); the record of the release, with the
-figures of release 1.0 and signoff-K beside its own, is
-[runs/release_1.1.rst](runs/release_1.1.rst).
+from release 1.2: one `make signoff SIGNOFF_ARGS=--record` in a clean clone
+of ca97b26 from an empty build folder, with the lock compared. Run names are
+those of [runs/README.rst](runs/README.rst); the record of the release, with
+the figures of release 1.1 and signoff-K beside its own, is
+[runs/release_1.2.rst](runs/release_1.2.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 pass, 6 N/A, lock compared | signoff-N | ca4c0ae | met |
-| Setup, func, SS | 0 | +2.79 ps | signoff-N | ca4c0ae | met |
-| Setup, func, TT and FF; shift, SS | 0 | +117.1 and +122.2 ps; +292.6 ps | signoff-N | ca4c0ae | met |
-| Hold, func and shift, SS / TT / FF | 0 | +14.3 / +6.5 / +1.96 ps | signoff-N | ca4c0ae | met (thinner, see Open) |
-| Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-N | ca4c0ae | met |
-| Egress, workload run | at most 880 flits per kupdate | 876 | signoff-N | ca4c0ae | met |
-| Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 24 of 24 items | signoff-N | ca4c0ae | met |
-| Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 19 of 20 (survivors 11 and 108) | signoff-N | ca4c0ae | met |
-| Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff-N | ca4c0ae | met |
-| Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-N | ca4c0ae | met |
-| Crossings | every crossing has a listed scheme | 6 of 6 items | signoff-N | ca4c0ae | met |
-| Four-state reset check | no control output unknown after reset | none unknown in 2,000 ns | xcheck-5 | ca4c0ae | met |
-| Scan shift simulation, 13 chains | each pattern out after its chain's length | 13 of 13 | scan-7 | ca4c0ae | met |
-| Size | about 50,000 cells first estimated; about 128,600 in the corrected plan | 128,567 synthesized; 132,899 placed in the final layout | signoff-N | ca4c0ae | met |
-| Die area | 36,000 to 36,200 um2 | 36,145 um2 (155.304 x 232.740 um) | signoff-N | ca4c0ae | met |
-| Final utilization | | 66% | signoff-N | ca4c0ae | |
-| Core clock insertion, SS / TT / FF | 350 ps | 325.9 / 259.0 / 224.2 ps | own-7 | ca4c0ae | met |
-| Core clock skew, SS / TT / FF | 80 ps | 73.0 / 64.2 / 61.5 ps | own-7 | ca4c0ae | met |
-| Clock-pin slew at TT; port skew, router and lanes, SS | 60 ps; 50 ps | 50.2 ps; 45.4 ps and 6.0 to 20.9 ps | signoff-N | ca4c0ae | met |
-| Signal slew | 320 ps | 298.2 ps at SS | signoff-N | ca4c0ae | met |
-| Lane pin to capture flop, data; clock | 100 ps | 50.8 to 78.2 ps; 79.0 to 87.1 ps | own-7 | ca4c0ae | met |
-| Lane skew | 40 ps per lane | 11.9 to 21.3 ps at SS, 5.0 to 8.9 ps at FF | own-7 | ca4c0ae | met |
-| Lane capture slack | 0 | setup 111.6 ps, hold 57.5 ps | own-7 | ca4c0ae | met |
-| SLVT share | at most 32% of cells | 16.0% | own-7 | ca4c0ae | met |
-| Routing, DRC, LVS | clean | 5 of 5, 3 of 3, 7 of 7 items | signoff-N | ca4c0ae | met |
-| Static IR drop at TT | 3% per rail | 0.85% | signoff-N | ca4c0ae | met |
-| Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-N | ca4c0ae | |
-| Hand-off views and their check | all pass | 22 of 22 | views-2 | ca4c0ae | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 pass, 6 N/A, lock compared | signoff-O | ca97b26 | met |
+| Setup, func, SS | 0 | +2.74 ps | signoff-O | ca97b26 | met |
+| Setup, func, TT and FF; shift, SS | 0 | +117.1 and +122.2 ps; +292.6 ps | signoff-O | ca97b26 | met |
+| Hold, func and shift, SS / TT / FF | 0 | +14.3 / +6.5 / +1.96 ps | signoff-O | ca97b26 | met (thinner, see Open) |
+| Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-O | ca97b26 | met |
+| Egress, workload run | at most 880 flits per kupdate | 876 | signoff-O | ca97b26 | met |
+| Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 24 of 24 items | signoff-O | ca97b26 | met |
+| Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 19 of 20 (survivors 11 and 108) | signoff-O | ca97b26 | met |
+| Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff-O | ca97b26 | met |
+| Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-O | ca97b26 | met |
+| Crossings | every crossing has a listed scheme | 6 of 6 items | signoff-O | ca97b26 | met |
+| Four-state reset check | no control output unknown after reset | none unknown in 2,000 ns | xcheck-6 | ca97b26 | met |
+| Scan shift simulation, 13 chains | each pattern out after its chain's length | 13 of 13 | scan-8 | ca97b26 | met |
+| Size | about 50,000 cells first estimated; about 128,600 in the corrected plan | 128,567 synthesized; 132,899 placed in the final layout | signoff-O | ca97b26 | met |
+| Die area | 36,000 to 36,200 um2 | 36,145 um2 (155.304 x 232.740 um) | signoff-O | ca97b26 | met |
+| Final utilization | | 66% | signoff-O | ca97b26 | |
+| Core clock insertion, SS / TT / FF | 350 ps | 325.9 / 259.0 / 224.2 ps | own-8 | ca97b26 | met |
+| Core clock skew, SS / TT / FF | 80 ps | 73.0 / 64.2 / 61.5 ps | own-8 | ca97b26 | met |
+| Clock-pin slew at TT; port skew, router and lanes, SS | 60 ps; 50 ps | 50.2 ps; 45.4 ps and 6.0 to 20.9 ps | signoff-O | ca97b26 | met |
+| Signal slew | 320 ps | 298.3 ps at SS | signoff-O | ca97b26 | met |
+| Lane pin to capture flop, data; clock | 100 ps | 50.8 to 78.2 ps; 79.0 to 87.1 ps | own-8 | ca97b26 | met |
+| Lane skew | 40 ps per lane | 11.9 to 21.3 ps at SS, 5.0 to 8.9 ps at FF | own-8 | ca97b26 | met |
+| Lane capture slack | 0 | setup 111.6 ps, hold 57.5 ps | own-8 | ca97b26 | met |
+| SLVT share | at most 32% of cells | 16.0% | own-8 | ca97b26 | met |
+| Routing, DRC, LVS | clean | 5 of 5, 3 of 3, 7 of 7 items | signoff-O | ca97b26 | met |
+| Static IR drop at TT | 3% per rail | 0.85% | signoff-O | ca97b26 | met |
+| Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-O | ca97b26 | |
+| Hand-off views and their check | all pass | 22 of 22 | views-3 | ca97b26 | met |
 | Units in their floorplan bands | held | not held in the flow (`band_contents`); with band regions at placement 99.6 to 100% held, -0.4 ps | bands-3 | ca97b26 with runs/bands/bands-3.patch | open |
 | CI on a clean clone | passes, aim 20 min | passes in 34 min 58 s | ci-13 | e708bd9 | open (time) |
 
@@ -83,39 +82,37 @@ figures of release 1.0 and signoff-K beside its own, is
    central column loses to them (column-2). The region code is kept in
    runs/bands/ and is not yet in the flow, since no clock tree, routing or
    sign-off has run on it (runs/bands.rst).
-2. Hold at FF is +1.96 ps, on the scan step into a dispatch head register
-   that the repair stage clocks later; that is 0.29 ps thinner than
-   signoff-K and 1.5 ps thinner than release 1.0. The repair stage judged
+2. Hold at FF is +1.96 ps in releases 1.1 and 1.2, on the scan step into a
+   dispatch head register that the repair stage clocks later; that is
+   0.29 ps thinner than signoff-K and 1.5 ps thinner than release 1.0. The repair stage judged
    the step before the new clock nets had wires (runs/release_1.1.rst).
-3. Release 1.1 reused release 1.0's stages through extraction by content
-   stamp; ca4c0ae was not run from an empty build folder.
-4. The useful skew is placed after routing, in the repair stage, not in the
+3. The useful skew is placed after routing, in the repair stage, not in the
    clock tree stage.
-5. Core skew is 73.0 ps at SS against 80, 3.9 ps thinner than in signoff-K.
-6. Two mutants survive with no port behaviour in the specification that
+4. Core skew is 73.0 ps at SS against 80, 3.9 ps thinner than in signoff-K.
+5. Two mutants survive with no port behaviour in the specification that
    tells them apart: the lane write-half reset (11) and a clock gate's test
    enable (108); see runs/mutants.rst.
-7. The bench's flush check takes the packet count from the reference model,
+6. The bench's flush check takes the packet count from the reference model,
    which allows 216 packets where the design closed 186 and 191 on seeds 303
    and 312, so the check is 210 and 175 cycles looser there than the bound;
    `STATUS` is polled about every 200 cycles, so overruns under about 250
    cycles go unseen (runs/flush_bound.rst).
-8. The lane delay stage table in `flow/cts.tcl` takes HB2xp67 at 26 ps;
+7. The lane delay stage table in `flow/cts.tcl` takes HB2xp67 at 26 ps;
    it measures 43 to 47 ps where it drives the branch buffer.
-9. The view check compares the Liberty models with flat timing from the
+8. The view check compares the Liberty models with flat timing from the
    same OpenSTA, so it is not independent of it.
-10. The routing stage's late wire derate does not reach nets that the repair
+9. The routing stage's late wire derate does not reach nets that the repair
     stage creates; the scan order's thresholds (10 um hops, 100 ps of setup,
     40 ps of hold for a lockup latch) were chosen, not derived; the
     floorplan check does not trace the chains after the tree (the scan
     shift simulation does).
-11. CI passes but is slow against an aim of 20 min: 34 min 58 s on e708bd9
+10. CI passes but is slow against an aim of 20 min: 34 min 58 s on e708bd9
     (ci-13), which takes placement only through legalization, against
     44 min 35 s before (ci-11). Global placement takes about 17 min of it
     (runs/ci_time.rst). Listed as `ci_time` in `signoff/pending`.
 
-The story of each class before and after is in [runs/release_1.1.rst](runs/release_1.1.rst)
-and [runs/release_1.0.rst](runs/release_1.0.rst).
+The story of each class before and after is in [runs/release_1.2.rst](runs/release_1.2.rst),
+[runs/release_1.1.rst](runs/release_1.1.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
 
 ## Building
 
@@ -134,7 +131,7 @@ database.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, then side by side: `signoff run signoff/rua.toml` (`SIGNOFF_ARGS=--record` records its figures) with the scan shift simulation and the four-state check, the own checks, and the hand-off views; about six hours on eight threads from an empty build folder (362 min for release 1.0) |
+| `make signoff` | the whole flow to GDS, then side by side: `signoff run signoff/rua.toml` (`SIGNOFF_ARGS=--record` records its figures) with the scan shift simulation and the four-state check, the own checks, and the hand-off views; about six hours on eight threads from an empty build folder (344 min for release 1.2, 362 for release 1.0) |
 | `make synth` ... `make final` | one stage and those before it (synth, floorplan, place, cts, route, extract, repair, eco, final); each stage reruns only when the content of its inputs or settings changes |
 | `make views` | the hand-off views into `build/rua/views` and their check ([doc/integration.rst](doc/integration.rst)) |
 | `make own-checks` | clock insertion and skew by corner and mode, the lane report, the SLVT share; `make own-checks-selftest` plants a fault for each |
