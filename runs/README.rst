@@ -293,6 +293,9 @@ xcheck-6  ca97b26   four-state reset check  \-        \-        \-      \-      
                                                                                        reset
 views-3   ca97b26   views on eco-9          \-        \-        \-      \-        \-   every view; view check 22 pass, 505 arcs
                                                                                        within 3 ps of flat timing; 34 min
+ci-14     4d30beb   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 33 min 20 s alone on the
+                                                                                       machine; global placement 953 s of the 1,151
+                                                                                       s place-global step
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
