@@ -57,10 +57,11 @@ stamp-test:
 	scripts/stamp_selftest.sh $(BUILD)/stamp_test
 
 # Everything CI runs
-# CI takes the flow through legalization, without timing repair. Only the
-# checks of the placed database wait for it, so .ci/run starts the targets
-# with make -j3. Placement comes first to start synthesis at once, and each
-# tool keeps its pinned thread count.
+# CI takes the flow through legalization, without the timing-driven rounds of
+# global placement or timing repair. Only the checks of the placed database
+# wait for it, so .ci/run starts the targets with make -j3. Placement comes
+# first to start synthesis at once, and each tool keeps its pinned thread
+# count.
 ci: place-global check-design xcheck stamp-test check-place early check-floorplan
 
 test: ci

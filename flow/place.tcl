@@ -135,7 +135,14 @@ foreach port [$block getBTerms] {
 puts "[llength $pinned] port flops placed at their pins"
 
 # Global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# CI's placement leaves out the timing-driven rounds, which take 14 of the 16
+# minutes of global placement. Its checks read constraints, supplies, macros,
+# utilization and chains, and give the same verdicts on either placement.
+set timing_options {-timing_driven}
+if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
+    set timing_options {}
+}
+global_placement {*}$timing_options -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 puts "place: global placement after [expr {[clock seconds] - $stage_start}] s"
 foreach inst $pinned {
     $inst setPlacementStatus PLACED

@@ -117,7 +117,8 @@ PLACE_STAMP := $(call stamp,place,$(PLACE_INPUTS),$(STAGE_SETTINGS),$(SCAN_STAMP
 $(BUILD_DIR)/3_place.odb: $(PLACE_STAMP) $(BUILD_DIR)/2_3_scan.odb
 	$(call run_stage,place.tcl,3_place)
 
-# Placement through legalization, without timing repair, for CI's checks
+# Placement through legalization, without timing-driven rounds or timing
+# repair, for CI's checks
 PLACE_GLOBAL_STAMP := $(call stamp,place_global,$(PLACE_INPUTS),$(STAGE_SETTINGS),$(SCAN_STAMP))
 RUN_PLACE_GLOBAL = scripts/flow_vars.sh $(BUILD_DIR) && PLACE_GLOBAL_ONLY=1 $(STAGE_ENV) \
     $(OPENROAD) -exit -no_init -threads $(NUM_CORES)

@@ -125,9 +125,9 @@ CI (`.ci/run`) installs `iverilog`, `perl`, `python3` and `make` from apt where
 they are missing, then runs the test command on a clean clone:
 `make -j3 --output-sync=line test`, which runs the lock, design, bench, coverage and
 mutant checks of `signoff`, the four-state reset check, the flow through
-global placement and legalization (`make place-global`, without timing
-repair), the placed-design and floorplan checks and `signoff --early` on that
-database.
+global placement and legalization (`make place-global`, without the
+placer's timing-driven rounds or timing repair), the placed-design and
+floorplan checks and `signoff --early` on that database.
 
 | Command | What it does |
 |---|---|
