@@ -296,6 +296,14 @@ views-3   ca97b26   views on eco-9          \-        \-        \-      \-      
 ci-14     4d30beb   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 33 min 20 s alone on the
                                                                                        machine; global placement 953 s of the 1,151
                                                                                        s place-global step
+place-15  0481595*  place-global without    \-        \-        \-      \-        \-   from release 1.2's scan database; global
+                    timing-driven rounds                                               placement 123 s, legalized after 287 s
+                                                                                       (ci-14: 953 and 1,151 s); placed-design,
+                                                                                       floorplan and early checks give ci-14's
+                                                                                       verdicts (runs/ci_time.rst)
+ci-15     0481595   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 21 min 27 s beside another
+                                                                                       run's detailed routing; place-global 6 min 12
+                                                                                       s
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

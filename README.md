@@ -71,7 +71,7 @@ the figures of release 1.1 and signoff-K beside its own, is
 | Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-O | ca97b26 | |
 | Hand-off views and their check | all pass | 22 of 22 | views-3 | ca97b26 | met |
 | Units in their floorplan bands | held | not held in the flow (`band_contents`); with band regions at placement 99.6 to 100% held, -0.4 ps | bands-3 | ca97b26 with runs/bands/bands-3.patch | open |
-| CI on a clean clone | passes, aim 20 min | passes in 33 min 20 s | ci-14 | 4d30beb | open (time) |
+| CI on a clean clone | passes, aim 20 min | passes in 21 min 27 s beside another run | ci-15 | 0481595 | open (time) |
 
 ## Open
 
@@ -106,9 +106,10 @@ the figures of release 1.1 and signoff-K beside its own, is
     40 ps of hold for a lockup latch) were chosen, not derived; the
     floorplan check does not trace the chains after the tree (the scan
     shift simulation does).
-10. CI passes but is slow against an aim of 20 min: 33 min 20 s on 4d30beb
-    (ci-14), which takes placement only through legalization, against
-    44 min 35 s before (ci-11). Global placement takes about 16 min of it
+10. CI passes in 21 min 27 s on 0481595 beside another run (ci-15), with
+    placement through legalization and without the placer's timing-driven
+    rounds, against 33 min 20 s alone on the machine (ci-14) and the aim
+    of 20 min. No run alone on the machine has met the aim yet
     (runs/ci_time.rst). Listed as `ci_time` in `signoff/pending`.
 
 The story of each class before and after is in [runs/release_1.2.rst](runs/release_1.2.rst),
