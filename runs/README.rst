@@ -304,12 +304,36 @@ place-15  0481595*  place-global without    \-        \-        \-      \-      
 ci-15     0481595   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 21 min 27 s beside another
                                                                                        run's detailed routing; place-global 6 min 12
                                                                                        s
+bands-4   b44656d*  clock tree, routing;    -46.6     \-        \-      0         0    bands-3's placement, the flow's stages; tree
+                    repair stage stopped                                               262.2 to 355.8 ps, skew 93.6 ps; global route
+                                                                                       -18.8 ps, 1,148,568 um (route-7: -22.9,
+                                                                                       1,115,670); routed 898,426 um (+3.8%), 0
+                                                                                       violations; extracted -46.6 ps (route-7:
+                                                                                       -15.8); repair split 31 nets (vic_data up to
+                                                                                       379 ps), then stopped at DRT-1231
+                                                                                       (runs/bands.rst)
+bands-5   b44656d*  clock tree              -0.1      \-        +5.7    \-        \-   bands-4 with each large gate corrected from
+                                                                                       its registers' arrival; skew 76.3 ps, south
+                                                                                       half later
+bands-6   b44656d*  clock tree              -0.6      \-        +7.7    \-        \-   bands-5 with a BUFx12 hoist beside the tree
+                                                                                       buffer; skew 63.3 ps, clock pin slew 71.8 ps
+                                                                                       at a gate twin
+bands-7   b44656d*  clock tree and global   -29.0     -2669.8   +10.0   0         \-   bands-5 with a BUFx12 tap at the tree buffer
+                    route                                                              and a BUFx4 at the gate (runs/bands/cts-
+                                                                                       taps.patch); tree 270.7 to 332.7 ps, skew
+                                                                                       62.0 ps, clock pin slew 53.0 ps; global route
+                                                                                       1,151,376 um
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
 working tree; those files were committed in d334143, possibly with later edits.
 From so-cts2 on, a * marks a run made with flow or configuration edits that
-were committed in the commit named.
+were committed in the commit named. The band runs bands-2 to bands-7 and
+column-2 ran with edits that are not in the flow. Those of bands-3 and
+bands-4 are kept as ``runs/bands/bands-3.patch``, column-2's as
+``column-2.patch``, and bands-7's as ``regions.patch`` and
+``cts-taps.patch``; bands-5 and bands-6 differ from bands-7 as
+``runs/bands.rst`` describes.
 
 Records
 -------

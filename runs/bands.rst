@@ -113,12 +113,15 @@ pin access. Containment is each region's share of its units' cell area.
 Run         Layout              WNS / TNS / hold  HPWL (um)   Global route   Overflow  Cell area     Containment,
                                 (ps)                          wire (um)                (um2)         worst region
 ==========  ==================  ================  ==========  =============  ========  ============  ============
-place-13    free (release 1.0)  +0.4 / 0.0 / +9.9 692,122     1,073,176      0         22,252        12.0% (front)
+place-13    free (release 1.0)  +0.4 / 0.0 /      692,122     1,073,176      0         22,252        12.0% (front)
+                                +9.9
 bands-3     bands, regions      -0.4 / -0.4 /     711,302     1,085,580      0         23,030        99.6% (south)
                                 +9.9
 column-2    column, regions     -2.0 / -10.6 /    766,877     1,158,757      4,055     23,011        99.0% (bank
                                 +9.3                                                                 rows 2, 3)
-bands-2     bands, regions      DPL-0017 at the first legalization
+bands-2     bands, regions      DPL-0017 at the   \-          \-             \-        \-            \-
+                                first
+                                legalization
 ==========  ==================  ================  ==========  =============  ========  ============  ============
 
 The bands cost 0.8 ps of worst slack (one endpoint inside bank row 1, a
@@ -168,3 +171,84 @@ register file starts at 48.3% against the block's 54%.
 
 Run times at four threads: bands-3 56.5 min, column-2 64.5 min for the place
 stage, beside the release run.
+
+Clock tree on the regions
+-------------------------
+
+Run bands-4 took bands-3's placement (four threads) through the flow's clock
+tree stage, routing and the later stages as they stand. The regions change
+the core tree: the packer's 7,252 registers, which the free placement spread
+over the east half, now fill the packer band, and the tree there lost its
+third level. The clock tree stage clocks each large gate earlier by moving
+its clock pin up the tree to a buffer, through a hoist buffer beside the gate
+that it allows 20 ps. The hoist buffer and its long input wire took 56 to
+60 ps at SS, and the nearest tree buffer above the gate lay 55 ps earlier, so
+the packer's gated registers stayed 24 ps late on average. The latest,
+``u_packer/w_record[78]`` behind ``u_record_gate``, arrived at 355.8 ps::
+
+    clock        sinks  min_ps  max_ps mean_ps skew_ps
+    core_clk     23705   262.2   355.8   302.1    93.6     (bands-4)
+    core_clk     23705   273.5   338.7   294.7    65.2     (cts-10, release 1.2)
+
+Three changes of ``flow/cts.tcl`` were run from the same placement and judged
+at the end of the clock tree stage, where release 1.2 read 65.2 ps of skew
+and a worst clock pin slew of 53.1 ps at SS, on placement parasitics:
+
+========  ==============================================  ============  =========  ===========  ===============
+Run       Large gates                                     Core clock    Skew (ps)  Clock pin    Setup / hold
+                                                          (ps)                     slew (ps)    (ps)
+========  ==============================================  ============  =========  ===========  ===============
+cts-10    release 1.2, free placement                     273.5-338.7   65.2       53.1         -0.9 / -0.5
+bands-4   the flow's hoist                                262.2-355.8   93.6       62.7         -1.2 / +8.4
+bands-5   hoist, then each gate's registers measured      270.0-346.3   76.3       62.7         -0.1 / +5.7
+          and its clock taken from the latest tree
+          buffer early enough, with delay buffers
+bands-6   as bands-5, with a BUFx12 hoist beside the      267.1-330.4   63.3       71.8         -0.6 / +7.7
+          tree buffer
+bands-7   as bands-5, with a BUFx12 beside the tree       270.7-332.7   62.0       53.0         +0.7 / +3.9
+          buffer driving the wire to a BUFx4 beside
+          the gate
+========  ==============================================  ============  =========  ===========  ===============
+
+In bands-5 the long hoist wires hung on the level-1 tree nets, which made
+every other branch of those buffers late: the south half of the bank band
+rose to 344 ps. In bands-6 the gate's clock pin took that wire instead, and
+its twin read 71.8 ps of slew. bands-7 keeps the tree nets and the gate pins
+on short wires and brings the skew below release 1.2's. Its correction step
+reports the gated registers from 13.6 ps early to 39.0 ps late, before the
+later steps of the stage. The code of bands-7 is kept as
+``runs/bands/cts-taps.patch``, and the regions, with CI's placement without
+the timing-driven rounds, as ``runs/bands/regions.patch``, both against
+704f38a. Neither is in the flow.
+
+The regions raised the scan hold delay cells at the clock tree stage from 437
+to 636 (bands-7) and 876 (bands-4), and the design area after the tree from
+23,376 to 24,107 um\ :sup:`2` (bands-7).
+
+Routing on the regions
+~~~~~~~~~~~~~~~~~~~~~~
+
+bands-4 went on through routing. Global routing read -18.8 ps (TNS
+-1,816 ps) against release 1.2's -22.9 ps (route-7), with no overflow and
+2.9% more wire, and detailed routing ended with no violations on 898,426 um
+of wire (3.8% more). Once extracted, setup read -46.6 ps against route-7's
+-15.8 ps, and 311 endpoints lay under the repair stage's 5 ps mark against
+213. The repair stage split 31 signal nets against 2 in release 1.2. Twelve
+of them are victim data nets from the bank rows to the packer (``vic_data``),
+which now run the width of the bank band, some with one load and 379 ps of
+slew. Its incremental detailed routing then stopped::
+
+    [ERROR DRT-1231] Pin g_bank\[0\].u_bank/u_dir/g_store\[0\].g_row\[20\].slot_fp\[2\]$_DFF_P_/SE does not have access point
+    Error: repair.tcl, 558 DRT-1231
+
+The pin is the scan enable of a directory register in bank 0. Whether the
+stage had moved that register or a neighbour was not traced. No ECO, final
+layout or sign-off followed. bands-7's tree was taken through global
+routing only: -29.0 ps (TNS -2,670 ps), no overflow, 1,151,376 um, so its
+earlier gates cost the gated enables some of what the regions gave.
+
+The regions therefore stay out of the flow. Before they can go in, the
+victim data nets need their buffers placed by location before routing, the
+repair stage needs the DRT-1231 recovery that an ECO route needs (the wires
+of the nets around the pin destroyed and routed again), and the setup loss
+between global routing and extraction must be found.

@@ -70,18 +70,20 @@ the figures of release 1.1 and signoff-K beside its own, is
 | Static IR drop at TT | 3% per rail | 0.85% | signoff-O | ca97b26 | met |
 | Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-O | ca97b26 | |
 | Hand-off views and their check | all pass | 22 of 22 | views-3 | ca97b26 | met |
-| Units in their floorplan bands | held | not held in the flow (`band_contents`); with band regions at placement 99.6 to 100% held, -0.4 ps | bands-3 | ca97b26 with runs/bands/bands-3.patch | open |
+| Units in their floorplan bands | held | not held in the flow (`band_contents`); band regions hold 99.6 to 100% at placement (bands-3) but miss setup after routing (bands-4) | bands-3, bands-4 | runs/bands/ patches | open |
 | CI on a clean clone | passes, aim 20 min | passes in 21 min 27 s beside another run | ci-15 | 0481595 | open (time) |
 
 ## Open
 
 1. **Bands** (`band_contents`): the flow's placement does not hold the
    aligner, dispatch and register file to their bands. Band regions that
-   tile the core now legalize (bands-3: -0.4 ps at placement, 2.8% more
-   wire, no global-route overflow, every region 99.6 to 100% held), and a
-   central column loses to them (column-2). The region code is kept in
-   runs/bands/ and is not yet in the flow, since no clock tree, routing or
-   sign-off has run on it (runs/bands.rst).
+   tile the core legalize and hold every unit (bands-3), but on them the
+   flow's clock tree reads 93.6 ps of core skew, the routed layout reads
+   -46.6 ps of setup once extracted, and the repair stage stopped at
+   DRT-1231 (bands-4). A change to the large gates' clock taps brings the
+   skew to 62.0 ps (bands-7, -29.0 ps at global route). The regions and the
+   tree change are kept in runs/bands/ and are not in the flow
+   (runs/bands.rst).
 2. Hold at FF is +1.96 ps in releases 1.1 and 1.2, on the scan step into a
    dispatch head register that the repair stage clocks later; that is
    0.29 ps thinner than signoff-K and 1.5 ps thinner than release 1.0. The repair stage judged
