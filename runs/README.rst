@@ -323,6 +323,9 @@ bands-7   b44656d*  clock tree and global   -29.0     -2669.8   +10.0   0       
                                                                                        taps.patch); tree 270.7 to 332.7 ps, skew
                                                                                        62.0 ps, clock pin slew 53.0 ps; global route
                                                                                        1,151,376 um
+ci-16     08c2e90   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 16 min 2 s alone on the
+                                                                                       machine; place-global 4 min 43 s
+                                                                                       (runs/ci_time.rst)
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

@@ -6,7 +6,7 @@ through placement with its checks, the sign-off command's design checks
 (lock, design, bench, coverage, mutants), and the four-state and stamp
 self-tests. The times below come from the ``$(date +%T)`` line that each
 stage prints and from the sign-off command's own item times, in the logs of
-five CI runs on clean clones with an empty HOME.
+six CI runs on clean clones with an empty HOME.
 
 Where the time goes
 -------------------
@@ -16,21 +16,22 @@ ci-11 (ca4c0ae) ran beside the release run's repair stage and ECO, and ci-12
 four-thread placement trial, and ci-13 (e708bd9) beside the release run's
 routing. ci-14 (4d30beb) ran alone on the machine, and ci-15 (0481595), with
 placement through legalization but without the timing-driven rounds, beside
-another run's detailed routing.
+another run's detailed routing. ci-16 (08c2e90), with the same flow, ran alone
+on the machine.
 
-=====================================  ===============  ===============  ===============  ===============  ===============
-Step                                   ci-11            ci-12            ci-13            ci-14            ci-15
-=====================================  ===============  ===============  ===============  ===============  ===============
-Synthesis (ORFS, Yosys and ABC)        7 min 41 s       6 min 37 s       7 min 5 s        5 min 50 s       6 min 45 s
-Floorplan, power grid, scan swap       4 min 6 s        3 min 51 s       3 min 46 s       3 min 17 s       3 min 59 s
-Placement, the whole stage             26 min 57 s      \-               \-               \-               \-
-Placement through legalization         \-               20 min 47 s      19 min 46 s      19 min 13 s      6 min 12 s
-Placed-design, floorplan checks and    5 min 48 s       4 min 57 s       4 min 19 s       4 min 58 s       4 min 31 s
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
+Step                                   ci-11            ci-12            ci-13            ci-14            ci-15            ci-16
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
+Synthesis (ORFS, Yosys and ABC)        7 min 41 s       6 min 37 s       7 min 5 s        5 min 50 s       6 min 45 s       4 min 57 s
+Floorplan, power grid, scan swap       4 min 6 s        3 min 51 s       3 min 46 s       3 min 17 s       3 min 59 s       2 min 47 s
+Placement, the whole stage             26 min 57 s      \-               \-               \-               \-               \-
+Placement through legalization         \-               20 min 47 s      19 min 46 s      19 min 13 s      6 min 12 s       4 min 43 s
+Placed-design, floorplan checks and    5 min 48 s       4 min 57 s       4 min 19 s       4 min 58 s       4 min 31 s       3 min 35 s
 ``signoff --early`` (side by side)
-**Critical path, total**               **44 min 35 s**  **36 min 11 s**  **34 min 58 s**  **33 min 20 s**  **21 min 27 s**
-Design checks (in parallel): bench,    17 min 8 s       15 min 29 s      15 min 50 s      13 min 46 s      12 min 42 s
+**Critical path, total**               **44 min 35 s**  **36 min 11 s**  **34 min 58 s**  **33 min 20 s**  **21 min 27 s**  **16 min 2 s**
+Design checks (in parallel): bench,    17 min 8 s       15 min 29 s      15 min 50 s      13 min 46 s      12 min 42 s      10 min 21 s
 coverage, mutants
-=====================================  ===============  ===============  ===============  ===============  ===============
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
 
 The placement log of ci-13 gives the steps inside its 19 min 46 s::
 
@@ -92,11 +93,12 @@ the rounds change by a few points at most. ``make place-global`` therefore
 leaves them out (0481595). The full place stage, which the release run takes,
 is unchanged.
 
-Still open
-----------
+Result
+------
 
 ci-15 on 0481595 took 21 min 27 s beside another run's detailed routing on
-eight threads, against 33 min 20 s for ci-14 alone. CI aims at 20 minutes,
-and ``ci_time`` stays in ``signoff/pending`` until a run alone on the machine
-meets it. Synthesis (about 6 minutes) and the early
-sign-off run (about 5) now make up half of the critical path.
+eight threads, and ci-16 on 08c2e90, which has the same flow and checks, took
+16 min 2 s alone on the machine, against 33 min 20 s for ci-14. CI now meets
+its 20 minute aim, and ``ci_time`` is no longer pending. Synthesis (about 5
+minutes) and the early sign-off run (about 3.5) make up half of the critical
+path, and the design checks finish about 6 minutes before it.

@@ -71,7 +71,7 @@ the figures of release 1.1 and signoff-K beside its own, is
 | Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-O | ca97b26 | |
 | Hand-off views and their check | all pass | 22 of 22 | views-3 | ca97b26 | met |
 | Units in their floorplan bands | held | not held in the flow (`band_contents`); band regions hold 99.6 to 100% at placement (bands-3) but miss setup after routing (bands-4) | bands-3, bands-4 | runs/bands/ patches | open |
-| CI on a clean clone | passes, aim 20 min | passes in 21 min 27 s beside another run | ci-15 | 0481595 | open (time) |
+| CI on a clean clone | passes, aim 20 min | passes in 16 min 2 s alone on the machine | ci-16 | 08c2e90 | met |
 
 ## Open
 
@@ -108,11 +108,6 @@ the figures of release 1.1 and signoff-K beside its own, is
     40 ps of hold for a lockup latch) were chosen, not derived; the
     floorplan check does not trace the chains after the tree (the scan
     shift simulation does).
-10. CI passes in 21 min 27 s on 0481595 beside another run (ci-15), with
-    placement through legalization and without the placer's timing-driven
-    rounds, against 33 min 20 s alone on the machine (ci-14) and the aim
-    of 20 min. No run alone on the machine has met the aim yet
-    (runs/ci_time.rst). Listed as `ci_time` in `signoff/pending`.
 
 The story of each class before and after is in [runs/release_1.2.rst](runs/release_1.2.rst),
 [runs/release_1.1.rst](runs/release_1.1.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
