@@ -247,6 +247,11 @@ layout or sign-off followed. bands-7's tree was taken through global
 routing only: -29.0 ps (TNS -2,670 ps), no overflow, 1,151,376 um, so its
 earlier gates cost the gated enables some of what the regions gave.
 
+The report lines of bands-4 and bands-7 are in
+``runs/excerpts/bands-4_bands-7.txt``, and the cells of bands-4's routed
+database, coloured by band as in ``make picture``, in
+``runs/excerpts/bands-4_placed.png``: every unit stays in its band.
+
 The regions therefore stay out of the flow. Before they can go in, the
 victim data nets need their buffers placed by location before routing, the
 repair stage needs the DRT-1231 recovery that an ECO route needs (the wires
