@@ -32,7 +32,7 @@ stamp = $(shell scripts/stamp.sh $(STAMP_DIR)/$(1) $(foreach name,$(3),'$(name)=
 	@echo "stamp: the inputs of $(notdir $*) could not be hashed, see the messages above"
 	@exit 1
 
-.PHONY: all test ci lint bench xcheck check-design stamp-test early signoff clean
+.PHONY: all test ci lint bench xcheck check-design stamp-test flow-tests early signoff clean
 
 all: place
 
@@ -55,6 +55,10 @@ check-design:
 # Content stamps on stand-ins for the flow tools
 stamp-test:
 	scripts/stamp_selftest.sh $(BUILD)/stamp_test
+
+# Lane report on small lane cases
+flow-tests:
+	scripts/flow_tests.sh $(BUILD)/flow_tests
 
 # Everything CI runs
 # CI takes the flow through legalization, without the timing-driven rounds of

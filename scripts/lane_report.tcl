@@ -6,7 +6,7 @@
 set lanes {0 1 2 3}
 set pin_limit [expr {[info exists ::env(LANE_PIN_LIMIT)] ? $::env(LANE_PIN_LIMIT) : 100}]
 set skew_limit [expr {[info exists ::env(LANE_SKEW_LIMIT)] ? $::env(LANE_SKEW_LIMIT) : 40}]
-set columns {lane edge port flop setup hold pin_to_d pin_to_clk skew_setup skew_hold}
+set columns {lane edge port flop setup hold pin_to_d pin_to_clk pin_to_clk_early skew_setup skew_hold}
 
 proc result {out name value relation limit} {
     set verdict [expr {[expr "$value $relation $limit"] ? "PASS" : "FAIL"}]
@@ -109,7 +109,7 @@ if {[info exists ::argv] && [llength $::argv] == 1} {
     foreach lane $lanes {
         set line [format "  %-4s" $lane]
         foreach corner $corners {
-            foreach column {8 9} {
+            foreach column {9 10} {
                 set values {}
                 foreach row $rows($corner) {
                     if {[lindex $row 0] == $lane} {
@@ -146,10 +146,11 @@ if {[info exists ::argv] && [llength $::argv] == 1} {
         # clock path from rx_clk<k> to each capture flop's CLK is held to it
         # as well as the data path.
         puts $out ""
-        puts $out "Clock pin to capture flop at SS: the late delay from the rx_clk pin to the"
-        puts $out "flop's CLK pin. The limit is $pin_limit ps."
+        puts $out "Clock pin to capture flop at SS: the late arrival at the flop's CLK pin from"
+        puts $out "the rx_clk pin, as the hold view times it. The limit is $pin_limit ps. The early"
+        puts $out "arrival of the same flop, as the setup view times it, is given beside it."
         puts $out ""
-        puts $out [format "  %-4s %8s  %s" lane worst "capture flop"]
+        puts $out [format "  %-4s %8s %8s  %s" lane late early "capture flop"]
         foreach lane $lanes {
             set worst {}
             foreach row $rows(ss) {
@@ -158,22 +159,22 @@ if {[info exists ::argv] && [llength $::argv] == 1} {
                 }
             }
             set clock_delay($lane) [lindex $worst 7]
-            puts $out [format "  %-4s %8.1f  %s" $lane [lindex $worst 7] [lindex $worst 3]]
+            puts $out [format "  %-4s %8.1f %8.1f  %s" $lane [lindex $worst 7] [lindex $worst 8] [lindex $worst 3]]
         }
     }
 
     # List every capture flop
     foreach corner $corners {
         puts $out ""
-        puts $out "Capture flops at [dict get $corner_names $corner]: slack, delay from the data pin to D and from the"
-        puts $out "clock pin to CLK (setup view), and data minus clock in both views"
+        puts $out "Capture flops at [dict get $corner_names $corner]: slack, late delay from the data pin to D, late"
+        puts $out "and early clock arrival at CLK, and data minus clock in both views"
         puts $out ""
-        puts $out [format "  %-4s %-4s %-13s %7s %7s %8s %8s %8s %8s  %s" \
-            lane edge pin setup hold data clock "d-c set" "d-c hold" flop]
+        puts $out [format "  %-4s %-4s %-13s %7s %7s %8s %9s %9s %8s %8s  %s" \
+            lane edge pin setup hold data "clk late" "clk early" "d-c set" "d-c hold" flop]
         foreach row [lsort -dictionary -index 2 [lsort -index 1 -decreasing $rows($corner)]] {
-            lassign $row lane edge port flop setup hold pin_to_d pin_to_clk skew_setup skew_hold
-            puts $out [format "  %-4s %-4s %-13s %7.1f %7.1f %8.1f %8.1f %8.1f %8.1f  %s" \
-                $lane $edge $port $setup $hold $pin_to_d $pin_to_clk $skew_setup $skew_hold $flop]
+            lassign $row lane edge port flop setup hold pin_to_d pin_to_clk pin_to_clk_early skew_setup skew_hold
+            puts $out [format "  %-4s %-4s %-13s %7.1f %7.1f %8.1f %9.1f %9.1f %8.1f %8.1f  %s" \
+                $lane $edge $port $setup $hold $pin_to_d $pin_to_clk $pin_to_clk_early $skew_setup $skew_hold $flop]
         }
     }
 
@@ -193,7 +194,7 @@ if {[info exists ::argv] && [llength $::argv] == 1} {
             }
             result $out lane$lane.setup.$corner [tcl::mathfunc::min {*}$setup] >= 0
             result $out lane$lane.hold.$corner [tcl::mathfunc::min {*}$hold] >= 0
-            result $out lane$lane.skew.$corner [expr {max($skew($lane,$corner,8), $skew($lane,$corner,9))}] <= $skew_limit
+            result $out lane$lane.skew.$corner [expr {max($skew($lane,$corner,9), $skew($lane,$corner,10))}] <= $skew_limit
             if {$corner eq "ss"} {
                 result $out lane$lane.pin_to_flop.ss $pin_delay($lane) <= $pin_limit
                 result $out lane$lane.clock_to_flop.ss $clock_delay($lane) <= $pin_limit
@@ -271,7 +272,9 @@ foreach clock [all_clocks] {
 # Time every capture flop
 # A capture flop is a register of the lane's own clock whose data pin is
 # reached from one of the lane's data pins. Delays from the pins are taken
-# from the worst path, so they carry the derates.
+# from the worst path, so they carry the derates. A setup check times the
+# capture clock with the early derate and a hold check with the late one, so
+# the late arrival at CLK is taken from the hold view.
 set rows {}
 foreach lane $lanes {
     set clock rx_clk$lane
@@ -310,7 +313,7 @@ foreach lane $lanes {
             }
             lassign [dict get $views max] setup setup_data setup_clock
             lassign [dict get $views min] hold hold_data hold_clock
-            foreach value [list $setup $hold $setup_data $setup_clock \
+            foreach value [list $setup $hold $setup_data $hold_clock $setup_clock \
                 [expr {$setup_data - $setup_clock}] [expr {$hold_data - $hold_clock}]] {
                 lappend row [format %.1f $value]
             }
