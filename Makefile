@@ -56,7 +56,7 @@ check-design:
 stamp-test:
 	scripts/stamp_selftest.sh $(BUILD)/stamp_test
 
-# Lane report on small lane cases
+# Lane report and the time units of the timing commands on small cases
 flow-tests:
 	scripts/flow_tests.sh $(BUILD)/flow_tests
 

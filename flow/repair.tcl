@@ -269,8 +269,10 @@ proc clock_pin_arrival {inst corner} {
 }
 
 set skew_candidates {}
+# The marks here are in s, as path slacks are, but find_timing_paths takes
+# its slack bound in the session unit (ps), so the mark is converted for it.
 set skew_ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $setup_mark -sort_by_slack]
+    -slack_max [sta::time_sta_ui $setup_mark] -sort_by_slack]
 set skew_swappable 0
 set skew_no_room 0
 set skew_found {}

@@ -91,6 +91,15 @@ for case in short long; do
     done
 done
 
+# Time units of the timing commands, on the short case
+note "time units of the timing commands"
+log=$out/sta_units.log
+openroad_run "$log" tests/flow/sta_units.tcl CASE_DIR="$out/short"
+grep -E '^(pass|FAIL|sta units:) ' "$log"
+summary=$(grep -E '^sta units: [0-9]+ of [0-9]+ checks pass$' "$log")
+[ -n "$summary" ] && ! grep -q '^FAIL ' "$log"
+verdict $? "${summary:-sta units: no summary, see $log}"
+
 note "done, logs in $out"
 if [ $failed -eq 0 ] && [ $passed -gt 0 ]; then
     echo "flow tests: PASS, $passed of $passed"
