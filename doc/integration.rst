@@ -115,16 +115,22 @@ Clock                  Figure                               SS      TT      FF  
 ``core_clk``           latest sink                          325.9   259.0   224.2   own-6
 ``core_clk``           skew over all sinks                  73.0    64.2    61.5    own-6
 ``core_clk``           mean arrival, registers              274.8   214.1   181.8   clocks-L
-``rx_clk0``            latest capture flop                  87.1                    own-6
-``rx_clk1``            latest capture flop                  85.2                    own-6
-``rx_clk2``            latest capture flop                  79.0                    own-6
-``rx_clk3``            latest capture flop                  82.6                    own-6
+``rx_clk0``            latest capture flop, early arrival   87.1                    own-6
+``rx_clk1``            latest capture flop, early arrival   85.2                    own-6
+``rx_clk2``            latest capture flop, early arrival   79.0                    own-6
+``rx_clk3``            latest capture flop, early arrival   82.6                    own-6
 ``rx_clk0``            mean arrival, all lane registers     110.8   83.4    68.6    clocks-L
 ``rx_clk1``            mean arrival, all lane registers     104.3   79.2    65.6    clocks-L
 ``rx_clk2``            mean arrival, all lane registers     93.7    71.4    59.0    clocks-L
 ``rx_clk3``            mean arrival, all lane registers     89.3    67.9    56.0    clocks-L
 ``cfg_clk``            mean arrival                         57.6    44.6    37.4    clocks-L
 =====================  ===================================  ======  ======  ======  =========
+
+The four capture flop rows give the early arrival at the latest capture
+flop, as a setup check times it. The late arrival, which the specification's
+100 ps limit holds, was not measured on this layout. In small cases with the
+same kind of branch it was 1.16 to 1.18 times the early one, which puts
+lanes 0 and 1 near or over 100 ps, so treat the lane clock target as open.
 
 The router and register port budgets count from the mean arrival of their
 clock, so any difference between that arrival and the arrival at the far

@@ -233,7 +233,9 @@ bands-4 went on through routing. Global routing read -18.8 ps (TNS
 2.9% more wire, and detailed routing ended with no violations on 898,426 um
 of wire (3.8% more). Once extracted, setup read -46.6 ps against route-7's
 -15.8 ps, and 311 endpoints lay under the repair stage's 5 ps mark against
-213. The repair stage split 31 signal nets against 2 in release 1.2. Twelve
+213 (correction: that mark was read as 5e-12 ps, so both counts are of
+endpoints at or under 0 ps, as ``runs/flow_units.rst`` explains). The repair
+stage split 31 signal nets against 2 in release 1.2. Twelve
 of them are victim data nets from the bank rows to the packer (``vic_data``),
 which now run the width of the bank band, some with one load and 379 ps of
 slew. Its incremental detailed routing then stopped::

@@ -52,6 +52,12 @@ at SS and 10.2 to 14.5 ps at FF, took none back and added 16 delay cells
 ahead of SI (repair-5). The ECO then swapped 476 cells to SLVT on the
 paths with LVT cells.
 
+Correction: the step passed its setup mark to ``find_timing_paths`` as
+``-slack_max 5e-12``, which that option reads in ps, so the mark was
+5e-12 ps and only the endpoints that failed setup were taken. Repair-5 ran
+with that bound, so the 111 registers it moved were all taken from failing
+endpoints. 3bb3aac passes the mark in ps (``runs/flow_units.rst``).
+
 What was run
 ------------
 

@@ -29,7 +29,10 @@ verdict lines are in
 Its figures are within 0.1 ps of release 1.1's, which reused release 1.0's
 stages through extraction. Release 1.0 (13299ce) missed setup by 15.5 ps on
 the key register file reads into dispatch; releases 1.1 and 1.2 close that
-with useful skew in the repair stage. The RTL is frozen at 54391bf.
+with useful skew in the repair stage. The RTL is frozen at 54391bf. The lane
+clock figure of own-8 is the early arrival at the capture flops. The late
+one, which the own checks now hold to 100 ps, has not been measured on this
+layout ([runs/lane_clock.rst](runs/lane_clock.rst)).
 
 ## Targets
 
@@ -62,7 +65,7 @@ the figures of release 1.1 and signoff-K beside its own, is
 | Core clock skew, SS / TT / FF | 80 ps | 73.0 / 64.2 / 61.5 ps | own-8 | ca97b26 | met |
 | Clock-pin slew at TT; port skew, router and lanes, SS | 60 ps; 50 ps | 50.2 ps; 45.4 ps and 6.0 to 20.9 ps | signoff-O | ca97b26 | met |
 | Signal slew | 320 ps | 298.3 ps at SS | signoff-O | ca97b26 | met |
-| Lane pin to capture flop, data; clock | 100 ps | 50.8 to 78.2 ps; 79.0 to 87.1 ps | own-8 | ca97b26 | met |
+| Lane pin to capture flop, data; clock | 100 ps | 50.8 to 78.2 ps; late clock arrival not measured (79.0 to 87.1 ps is the early one, about 92 to 103 ps late estimated) | own-8 | ca97b26 | data met, clock open |
 | Lane skew | 40 ps per lane | 11.9 to 21.3 ps at SS, 5.0 to 8.9 ps at FF | own-8 | ca97b26 | met |
 | Lane capture slack | 0 | setup 111.6 ps, hold 57.5 ps | own-8 | ca97b26 | met |
 | SLVT share | at most 32% of cells | 16.0% | own-8 | ca97b26 | met |
@@ -99,8 +102,14 @@ the figures of release 1.1 and signoff-K beside its own, is
    and 312, so the check is 210 and 175 cycles looser there than the bound;
    `STATUS` is polled about every 200 cycles, so overruns under about 250
    cycles go unseen (runs/flush_bound.rst).
-7. The lane delay stage table in `flow/cts.tcl` takes HB2xp67 at 26 ps;
-   it measures 43 to 47 ps where it drives the branch buffer.
+7. **Lane clock**: the lane report of release 1.2 held the early clock
+   arrival at the capture flops to 100 ps. The late arrival, which it now
+   checks, was not measured on the release layout and is estimated at about
+   92 to 103 ps, so lanes 0 and 1 may miss. The lane delay stage in
+   `flow/cts.tcl` takes HB2xp67 at 26 ps where it adds 43.6 ps ahead of the
+   branch buffer, and the top of its window is a late arrival of about
+   103 ps. A corrected table with a late top of 90 ps is worked out in
+   [runs/lane_clock.rst](runs/lane_clock.rst) and is not in the flow.
 8. The view check compares the Liberty models with flat timing from the
    same OpenSTA, so it is not independent of it.
 9. The routing stage's late wire derate does not reach nets that the repair
@@ -108,6 +117,10 @@ the figures of release 1.1 and signoff-K beside its own, is
     40 ps of hold for a lockup latch) were chosen, not derived; the
     floorplan check does not trace the chains after the tree (the scan
     shift simulation does).
+10. The repair stage read its 5 ps setup mark as 5e-12 ps in releases 1.1
+    and 1.2, so its useful skew took only failing endpoints. 3bb3aac passes
+    the mark in ps, and the mended stage has not run on a routed database
+    ([runs/flow_units.rst](runs/flow_units.rst)).
 
 The story of each class before and after is in [runs/release_1.2.rst](runs/release_1.2.rst),
 [runs/release_1.1.rst](runs/release_1.1.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
