@@ -132,8 +132,9 @@ puts [format "sta units: without derates the setup view takes %.2f ps and the ho
 source $root/constraints/rua_func.sdc
 
 # Repair margins
-# Each call is made with the margin just under the worst slack, then just
-# over it, and once in seconds. Only the last call may edit the database.
+# Each kind is called with the margin in seconds, then just under the worst
+# slack and just over it. Only the last call finds a violation, so only it
+# may edit the database.
 proc repair_finds {side margin} {
     set option [dict get {setup -setup_margin hold -hold_margin} $side]
     tee -quiet -variable text [list repair_timing -$side $option $margin]
