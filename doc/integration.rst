@@ -216,10 +216,9 @@ port* section, on ``cfg_clk``. Inputs have a 4.5 ns input delay and outputs a
 of 0. ``cfg_ack`` and ``cfg_rdata`` leave ``cfg_clk`` flops, 178.5 to
 232.3 ps after the ``cfg_clk`` edge at the pin at SS and 99.0 to 123.4 ps at
 FF in the Liberty models. The inputs need at most 117.6 ps of setup at SS and
-10.5 ps of hold at FF. An access takes about 8 ``cfg_clk`` cycles from request
-to acknowledge. The request fields
-must stay stable until ``cfg_ack`` rises, because the block samples them in
-the core domain after the request has crossed.
+10.5 ps of hold at FF. The request fields must stay stable until ``cfg_ack``
+rises, because the block samples them in the core domain after the request has
+crossed.
 
 Resets
 ------
@@ -301,8 +300,11 @@ destination nodes. The reset value of 256 cycles suits that.
 
 Before you stop a link, write ``CTRL`` with FLUSH set and wait until
 ``STATUS.FLUSH_BUSY`` clears. The tables are then empty and every open packet
-has entered the send queue. The interface's *Ageing and flush* section gives
-the time that a flush takes.
+has entered the send queue. Up to 32 packets are then still queued. They leave
+as the router returns credits, and a core reset cuts them. Before a core reset,
+wait until ``ROWS[7:0]`` reads 0 and ``FLITS`` reads seven times ``PACKETS``
+(both counters last cleared with the port idle). The interface's *Ageing and
+flush* section gives the time that a flush takes.
 
 Training pattern
 ----------------
@@ -319,8 +321,9 @@ sections.
   traffic.
 * A lane-to-lane skew of at most 4 link cycles at the block's pins, counting
   the PHY and the package.
-* The pattern until software has seen ``STATUS.LOCKED``, and no valid update
-  before that. Updates sent during the search are lost.
+* The pattern until software has seen ``STATUS.LOCKED``. Valid updates that
+  arrive after the ``CTRL.ALIGN`` write, before the pattern, are discarded and
+  never cause a lock, and updates sent during the search are lost.
 
 A lane error drops lock at once and is held in ``LANE_ERROR``. The sender must
 then return to the training pattern while software aligns again.

@@ -91,12 +91,19 @@ synchronized write pointer, so older words are discarded. A write of
 search.
 
 During the search the aligner reads every lane that is not empty. A lane that
-reads a marker stops and holds it. When all four lanes hold a marker, every lane
+reads a marker after at least 16 idle words in a row, all read since the search
+started or restarted, stops and holds it. When all four lanes hold a marker, every lane
 is held for one more cycle as margin, and then all four lanes read together from
 the next cycle on: ``STATUS.LOCKED`` is set and ``CTRL.ALIGN`` clears. If the
 four markers do not all arrive within 8 cycles of the first, all lanes are
 released and the search goes on with the next marker. Lock is reached within two marker periods plus
 16 cycles of the write when the pattern is present.
+
+Valid updates that arrive after the ``CTRL.ALIGN`` write, before the pattern,
+are discarded and never cause a lock. Lane 3 of a valid update is never idle,
+and the four held markers lie within 13 link cycles of each other (7 cycles of
+window and up to 6 of lane skew and synchronization), so all four come from
+the same link cycle at the sender.
 
 Once locked, every lane is read in every cycle and the aligned stream is never
 stalled. The update of a cycle is valid when update bit 106 is set, the block is
@@ -144,7 +151,8 @@ entries, one for each operation.
 * A miss inserts the operand as the value, in the first free slot of the window.
 * A miss in a full window evicts the oldest entry of the window and inserts in
   its place. The age is kept in ticks of 64 cycles, so entries inserted within
-  the same tick are equally old. Ties go to the lowest probe position (home
+  the same tick are equally old. An age stops at 256 ticks, so all entries of
+  that age or more are equally old. Ties go to the lowest probe position (home
   first). The evicted entry goes to the packer.
 
 Updates to one key and operation are merged in arrival order, and the next
@@ -154,7 +162,8 @@ one record, alone or merged with others of the same key and operation. At the
 destination, combining all records of one key and operation with that
 operation gives the same result as combining all of its accepted updates. The
 order of records for one key with different operations, and for different
-keys, is free.
+keys, is free. Records of one key and operation reach the router in the order
+in which their entries left the table.
 
 Ageing and flush
 ----------------
@@ -162,36 +171,45 @@ Ageing and flush
 With ``CTRL.AGE_EN`` set, an entry whose age exceeds ``TABLE_TIMEOUT`` ticks is
 flushed: it is removed from its table and sent to the packer like a victim. A
 scrubber in each bank examines one slot per cycle in turn and stops at an
-expired entry until it is flushed. An expired entry is flushed in the next
-cycle in which the bank's lookup stage is idle and at most one of the bank's
-victim entries is in use, so that flushes take only spare packer capacity. If
-the bank stays busy, the scrubber takes the lookup stage for one cycle after 16
-cycles of waiting; this also holds for an entry whose key is updated in every
-cycle. Updates in flight to the flushed entry are merged into the flushed value,
-and later updates of that key start a new entry. An entry is flushed no earlier
-than its timeout. In a bank with idle lookup cycles it is flushed within 128
-cycles plus one tick after it; in a bank that is busy in every cycle each
-expired entry ahead of it in the scan can add 16 cycles, so the bound there is
-128 x 16 cycles plus one tick. Stamps are 8 bits wide, so keep
-``TABLE_TIMEOUT`` at 254 or less.
+expired entry until it is flushed. A flush takes only the packer capacity
+that the evictions leave. While any table has evicted in the last 32 cycles, a
+flush waits until at most four records wait in the victim FIFOs and fewer than
+six closed packets wait for the router port. An expired entry is then flushed
+in the next cycle in which the bank's lookup stage is idle and at most four of
+the bank's eight victim entries are in use. If the bank stays busy, the
+scrubber takes the lookup stage for one cycle after 16 cycles of waiting in
+which the packer had room; this also holds for an entry whose key is updated in
+every cycle. Updates in flight to the flushed entry are merged into the flushed
+value, and later updates of that key start a new entry. An entry is flushed no
+earlier than its timeout. In a bank with idle lookup cycles it is flushed
+within 128 cycles plus one tick after it; in a bank that is busy in every cycle
+each expired entry ahead of it in the scan can add 16 cycles, so the bound
+there is 128 x 16 cycles plus one tick. Both bounds hold while the router port
+returns credits. An age stops at 256 ticks, so every ``TABLE_TIMEOUT`` from 0
+to 255 works.
 
 Writing 1 to ``CTRL.FLUSH`` flushes every valid entry of every table, whatever
-its age, and then closes every open packet. ``STATUS.FLUSH_BUSY`` stays set
-until the last closed packet has entered the send queue. Updates that arrive
-during a flush are handled as usual, and each one is either in a record of the
-flush or in the table afterwards. Because the flush uses only spare packer
-capacity, it causes no drops under the workload; as at any time, an update can
-still be dropped and counted when the packer cannot keep up. Every packet is
+its age, and then closes every open packet. Every update accepted before the
+write is in a record of that flush or of an eviction, so the tables are empty
+when the flush completes if no update arrived during it. ``STATUS.FLUSH_BUSY``
+stays set until the last closed packet has entered the send queue. Updates that
+arrive during a flush are handled as usual, and each one is either in a record
+of the flush or in the table afterwards. Because the flush uses only spare
+packer capacity, it causes no drops under the workload; as at any time, an
+update can still be dropped and counted when the packer cannot keep up. Every packet is
 seven flits and keeps one of the 32 packet descriptors until its last flit is
 sent, so a flush completes only after all but 32 of its packets have been sent.
 Its packets are those waiting to be sent at the write and those closed before
-the flush completes. When the router port returns credits and the banks have
-idle lookup cycles, a flush completes within 1,000 cycles of the write, or
-within 7 x (packets - 32) + 50 cycles where that is longer. A full table flushed
+the flush completes. When the router port returns credits, the banks have
+idle lookup cycles and the tables do not evict, a flush completes within 1,000
+cycles of the write, or within 7 x (packets - 32) + 50 cycles where that is
+longer. A full table flushed
 into one-record packets (records for more than 16 nodes, or a short
 ``PACKET_TIMEOUT``) therefore takes about 3,400 cycles. In any case a flush
 completes within 128 x 16 cycles plus the time that the router port takes to
-accept its packets. A write of 1 while a flush is busy is ignored.
+accept its packets. Under the workload the tables evict in every cycle, so a
+flush takes the port capacity that the evictions leave and completes within
+2,000 cycles. A write of 1 while a flush is busy is ignored.
 
 Packets
 -------
@@ -206,8 +224,10 @@ A record goes into the open packet of its destination node, or opens a new one.
 Up to 16 packets are open, one per node. A record for a seventeenth node closes
 the open packet that was written least recently, then opens its own. A packet is
 closed when it holds eight records, when it has been open for ``PACKET_TIMEOUT``
-cycles, or by a flush. Closed packets are sent in the order in which they were
-closed.
+cycles, or by a flush. A packet's deadline is set from ``PACKET_TIMEOUT`` when
+its first record is taken, and a later write does not move it. A packet opened
+while ``PACKET_TIMEOUT`` is 0 has none. Closed packets are sent in the order in
+which they were closed.
 
 Every packet is seven flits: a header flit with ``rtr_head`` set, then exactly
 six data flits, whatever its record count. A data flit that holds no record
@@ -218,7 +238,7 @@ Bits       Field
 =========  ===================================================
 9:0        destination node
 13:10      record count, 1 to 8
-15:14      source link, ``CTRL.LINK_ID``
+15:14      source link, ``CTRL.LINK_ID`` as the header flit is sent
 127:16     zero
 =========  ===================================================
 
@@ -249,8 +269,9 @@ with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and only while
 ``cfg_ack``; for a read, ``cfg_rdata`` is valid from that edge until ``cfg_ack``
 falls. Drop ``cfg_req`` after ``cfg_ack`` rises; ``cfg_ack`` then falls, and
 the next request may be raised once it is low. Keep the request fields stable
-until ``cfg_ack`` rises. An access takes about 8 ``cfg_clk`` cycles from request
-to acknowledge.
+until ``cfg_ack`` rises. An access takes five ``cfg_clk`` cycles from request
+to acknowledge while the core is out of reset, and ``cfg_ack`` falls four
+cycles after ``cfg_req``.
 
 Registers
 ---------
@@ -263,8 +284,9 @@ at 2^32, and are cleared to zero by any write.
 Address  Name                    Access  Reset        Fields
 =======  ======================  ======  ===========  ==========================================================
 0x00     ``ID``                  RO      0x5255_4101  block identifier
-0x01     ``CTRL``                RW      0x0000_0000  [0] ALIGN, write 1 to align, reads 1 until locked;
-                                                      [1] AGE_EN; [2] FLUSH, write 1 to flush, reads as
+0x01     ``CTRL``                RW      0x0000_0000  [0] ALIGN, write 1 to align (a 0 has no effect),
+                                                      reads 1 until locked; [1] AGE_EN; [2] FLUSH,
+                                                      write 1 to flush (a 0 has no effect), reads as
                                                       FLUSH_BUSY; [5:4] LINK_ID
 0x02     ``STATUS``              RO      0x0000_0000  [0] LOCKED; [1] ALIGN_BUSY; [2] FLUSH_BUSY
 0x03     ``LANE_ERROR``          W1C     0x0000_0000  [3:0] underflow, [7:4] overflow, [11:8] parity,
@@ -286,7 +308,9 @@ Address  Name                    Access  Reset        Fields
 0x18     ``PACKETS``             CNT     0            packets sent (header flits)
 0x19     ``FLITS``               CNT     0            flits sent
 0x1A     ``RECORDS``             CNT     0            records sent
-0x1B     ``RESIDENCE``           CNT     0            sum over sent entries of cycles spent in the table
+0x1B     ``RESIDENCE``           CNT     0            sum over entries removed from the tables of the
+                                                      cycles from the lookup of their insert to that of
+                                                      their removal, plus 3, each modulo 2^22
 =======  ======================  ======  ===========  ==========================================================
 
 ``HITS`` counts updates that merged into an existing entry or into an update in
@@ -337,16 +361,21 @@ consecutive cycles
 One key with different operations               separate entries; record order at the destination is free
 Flush of an entry with updates in flight        flushed value includes every update before the flush;
                                                 later updates start a new entry
-Eviction of an entry with updates in flight     the victim includes every update before the eviction;
-                                                later updates of the evicted key start a new entry
+Eviction of an entry with updates in flight     the victim includes every update that passed the lookup
+                                                stage before the eviction; an update of the victim that a
+                                                fingerprint match sent back starts a new entry; later
+                                                updates of the evicted key start a new entry
 Fingerprint match of a different key            the update retries its lookup one cycle later without that
                                                 slot; updates of the same key behind it stay behind it
 Scrubber and an update in one cycle             the update, and any retried update, has the lookup stage
-                                                unless the scrubber has waited 16 cycles
+                                                unless the scrubber has waited 16 cycles in which the
+                                                packer had room
 Counter increment and a write to it             the write wins: the counter reads 0
 ``CREDIT`` write and a credit or flit           the written value wins
 ``LANE_ERROR`` clear and a new error            the new error's bit stays set
-Flush command and updates                       each update is flushed or stays in the table, exactly once
+Flush command and updates                       each update accepted before the write is flushed or
+                                                evicted; each later one is flushed or stays in the table,
+                                                exactly once
 Seventeenth node                                the least recently written open packet closes first
 Two banks' victims in one cycle                 taken in round-robin order; order at the destination is free
 ==============================================  ============================================================

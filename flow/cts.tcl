@@ -305,8 +305,10 @@ source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
 # capture flop. Fed from the root net, the branches clocked the capture flops
 # 52 to 66 ps ahead of their lane's mean (signoff-D on route-3). Delay stages
 # ahead of each branch buffer take the capture flops to the middle of that
-# window at SS. The window's top is 100 ps less the 5% late derate, since the
-# latencies here lie midway between the early and late arrivals.
+# window at SS. The latencies here lie midway between the early and late
+# arrivals, and the late arrival behind a branch is 1.08 times the midway
+# latency (runs/lane_clock.rst), so the window's top of 90 ps late leaves
+# 10 ps below the limit.
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -329,16 +331,16 @@ proc lane_arrivals {} {
     return $result
 }
 
-# Delay stages and their delay ahead of a branch buffer at SS, as cts-6 gave
-# for BUFx2 (47.5 to 68.3 ps on lane 0) and the slow-corner Liberty tables
-# give for the HB cells at that load. One BUFx2 left lane 0 5 ps inside the
-# window and two would have left it 6 ps; up to two stages are chosen to come
-# nearest the middle.
+# Delay stages and the midway delay each adds ahead of a branch buffer at SS,
+# as measured on the lane cases of stages-1. The HB cells drive the branch
+# buffer with a slow edge and take 1.7 times their table delays there. Up to
+# two stages are chosen to come nearest the middle.
 set lane_stages {
-    BUFx2_ASAP7_75t_L 20e-12
-    HB2xp67_ASAP7_75t_L 26e-12
-    HB3xp67_ASAP7_75t_L 37e-12
-    HB4xp67_ASAP7_75t_L 49e-12
+    BUFx2_ASAP7_75t_L 20.8e-12
+    HB1xp67_ASAP7_75t_L 26.4e-12
+    HB2xp67_ASAP7_75t_L 43.6e-12
+    HB3xp67_ASAP7_75t_L 62.3e-12
+    HB4xp67_ASAP7_75t_L 82.8e-12
 }
 proc nearest_stages {delay stages} {
     set best {}
@@ -364,7 +366,7 @@ set lane_windows {}
 dict for {lane figures} [lane_arrivals] {
     lassign $figures capture lane_mean
     set low [expr {$lane_mean - 50e-12}]
-    set high [expr {100e-12 / 1.05}]
+    set high [expr {90e-12 / 1.08}]
     set target [expr {($low + $high) / 2}]
     dict set lane_windows $lane [list $low $high]
     set stages [nearest_stages [expr {$target - $capture}] $lane_stages]

@@ -134,16 +134,18 @@ module rua #(
 
     // Dispatch to the bank queues
     logic [3:0]         bank_req_valid;
-    logic [3:0][120:0]  bank_req_data;
+    logic [3:0][121:0]  bank_req_data;
     logic [3:0]         bank_req_pop;
     logic               update_accepted;
     logic               update_dropped;
+    logic               flush_start;
 
     rua_dispatch #(
         .QUEUE_DEPTH  (QUEUE_DEPTH)
     ) u_dispatch (
         .clk              (core_clk),
         .rst              (core_rst),
+        .flush_start      (flush_start),
         .in_valid         (update_valid),
         .in_data          (update_data),
         .bank_req_valid   (bank_req_valid),
@@ -157,8 +159,8 @@ module rua #(
     logic [21:0]        now;
     logic               age_en;
     logic [7:0]         table_timeout;
-    logic               flush_start;
     logic [3:0]         bank_flush_done;
+    logic               flush_room;
     logic [3:0]         vic_push;
     logic [3:0][127:0]  vic_data;
     logic [3:0]         vic_pop;
@@ -183,6 +185,7 @@ module rua #(
             .table_timeout  (table_timeout),
             .flush_start    (flush_start),
             .flush_done     (bank_flush_done[bank]),
+            .flush_room     (flush_room),
             .vic_push       (vic_push[bank]),
             .vic_data       (vic_data[bank]),
             .vic_pop        (vic_pop[bank]),
@@ -213,6 +216,7 @@ module rua #(
         .rst              (core_rst),
         .scan_en          (scan_en),
         .vic_push         (vic_push),
+        .evicting         (|stat_evict),
         .vic_data         (vic_data),
         .vic_pop          (vic_pop),
         .now              (now),
@@ -225,6 +229,7 @@ module rua #(
         .credit_value     (credit_value),
         .credit_count     (credit_count),
         .rows_in_use      (rows_in_use),
+        .flush_room       (flush_room),
         .stat_packet      (stat_packet),
         .stat_flit        (stat_flit),
         .stat_records     (stat_records),

@@ -21,6 +21,7 @@ module rua_align (
 
     localparam logic [29:0] MARKER = 30'h3A5C_96E1;
     localparam logic [2:0]  SEARCH_LAST = 3'd7;
+    localparam logic [4:0]  IDLE_RUN = 5'd16;
     localparam logic [4:0]  OVERFLOW_LEVEL = 5'd12;
 
     typedef enum logic [1:0] {
@@ -47,6 +48,7 @@ module rua_align (
     logic [3:0]       parity_bad;
     logic [3:0]       word_fresh;
     logic [3:0]       marker_seen;
+    logic [3:0][4:0]  idle_run;
     logic [3:0]       hold;
     logic [3:0]       holding;
     logic [3:0]       sequence_bits;
@@ -148,7 +150,24 @@ module rua_align (
             end
         end
 
-        assign marker_seen[lane] = (state == SEARCH) && word_fresh[lane] && (word[lane][29:0] == MARKER);
+        // Count the idle words read in a row since the search started or restarted
+        // A marker counts only after 16 of them. A stream of valid updates
+        // then cannot produce a lock, because lane 3 of an update is never
+        // idle and the markers of one lock lie at most 13 link cycles apart.
+        always_ff @(posedge clk) begin
+            if (read_rst || flush) begin
+                idle_run[lane] <= '0;
+            end else if ((state == SEARCH) && word_fresh[lane]) begin
+                if (word[lane][29:0] != '0) begin
+                    idle_run[lane] <= '0;
+                end else if (idle_run[lane] != IDLE_RUN) begin
+                    idle_run[lane] <= idle_run[lane] + 5'd1;
+                end
+            end
+        end
+
+        assign marker_seen[lane] = (state == SEARCH) && word_fresh[lane] && (word[lane][29:0] == MARKER)
+            && (idle_run[lane] == IDLE_RUN);
         assign sequence_bits[lane] = word[lane][30];
     end
 

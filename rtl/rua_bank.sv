@@ -8,7 +8,7 @@ module rua_bank #(
     input  logic         scan_en,
 
     input  logic         req_valid,
-    input  logic [120:0] req_data,
+    input  logic [121:0] req_data,
     output logic         req_pop,
 
     input  logic [21:0]  now,
@@ -16,6 +16,7 @@ module rua_bank #(
     input  logic [7:0]   table_timeout,
     input  logic         flush_start,
     output logic         flush_done,
+    input  logic         flush_room,
 
     output logic         vic_push,
     output logic [127:0] vic_data,
@@ -33,9 +34,9 @@ module rua_bank #(
     // A busy lookup stage is taken by the scrubber in the 16th cycle of a wanted flush
     localparam logic [3:0] WAIT_LIMIT = 4'd15;
 
-    // Idle-cycle flushes leave this many victim entries to evictions, so that
+    // Idle-cycle flushes leave half the victim entries to evictions, so that
     // a flush pass cannot hold the victim FIFO full while the table evicts
-    localparam int EVICT_SPARE = (VICTIM_DEPTH > 2) ? VICTIM_DEPTH - 2 : 0;
+    localparam int EVICT_SPARE = VICTIM_DEPTH / 2;
 
     typedef struct packed {
         logic [39:0] key;
@@ -44,12 +45,14 @@ module rua_bank #(
         logic [7:0]  fp;
         logic [6:0]  home;
         logic [3:0]  mask;
+        logic        epoch;
     } request_t;
 
     typedef struct packed {
         logic       valid;
         logic [7:0] fp;
-        logic [7:0] stamp;
+        logic [8:0] stamp;
+        logic       old;
     } entry_t;
 
     typedef enum logic [2:0] {
@@ -75,19 +78,29 @@ module rua_bank #(
 
     // Keep a local copy of the tick, because the cycle count comes from the
     // register block far away. It is taken from now + 1, so that it equals
-    // now[13:6] in the cycle in which it is used.
-    logic [7:0] tick;
-    logic [7:0] tick_next;
+    // now[14:6] in the cycle in which it is used.
+    logic [8:0] tick;
+    logic [8:0] tick_next;
 
-    assign tick_next = now[13:6] + 8'(&now[5:0]);
+    assign tick_next = now[14:6] + 9'(&now[5:0]);
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            tick <= 8'd0;
+            tick <= 9'd0;
         end else begin
             tick <= tick_next;
         end
     end
+
+    // Age in ticks, held at 256 once it reaches 256
+    // The 9-bit stamp would come round after 512 ticks. The scrubber marks
+    // an entry old when it passes it with an age of 256 or more, which it
+    // does at least once every 32 ticks, so an age never comes round.
+    function automatic logic [8:0] age_of(input entry_t entry, input logic [8:0] now_tick);
+        logic [8:0] age;
+        age = now_tick - entry.stamp;
+        return (entry.old | age[8]) ? 9'd256 : age;
+    endfunction
 
     // Insertion time of the updates in M and W
     logic [21:0] now_p;
@@ -109,6 +122,7 @@ module rua_bank #(
     assign head.home = req_data[112:106];
     assign head.fp = req_data[120:113];
     assign head.mask = 4'd0;
+    assign head.epoch = req_data[121];
 
     // Stage registers
     logic         lookup_valid;
@@ -171,10 +185,13 @@ module rua_bank #(
     logic [6:0]      window_home;
     logic [3:0]      read_valid;
     logic [3:0][7:0] read_fp;
-    logic [3:0][7:0] read_stamp;
+    logic [3:0][8:0] read_stamp;
+    logic [3:0]      read_old;
     entry_t [3:0]    read_window;
     logic            scan_valid;
-    logic [7:0]      scan_stamp;
+    logic [8:0]      scan_stamp;
+    logic            scan_old;
+    logic            scan_mark;
     logic            dir_write;
     logic [6:0]      dir_slot;
     entry_t          dir_entry;
@@ -190,9 +207,12 @@ module rua_bank #(
         .window_valid  (read_valid),
         .window_fp     (read_fp),
         .window_stamp  (read_stamp),
+        .window_old    (read_old),
         .scan_slot     (scan_slot),
         .scan_valid    (scan_valid),
         .scan_stamp    (scan_stamp),
+        .scan_old      (scan_old),
+        .scan_mark     (scan_mark),
         .write_enable  (dir_written),
         .write_slot    (dir_written_slot),
         .write_valid   (dir_written_entry.valid),
@@ -204,24 +224,25 @@ module rua_bank #(
         assign read_window[position].valid = read_valid[position];
         assign read_window[position].fp = read_fp[position];
         assign read_window[position].stamp = read_stamp[position];
+        assign read_window[position].old = read_old[position];
     end
 
     // Forward the last directory write into the window
     logic [3:0][6:0] probe_slot;
     logic [3:0]      forward;
     entry_t [3:0]    probe;
-    logic [7:0]      written_age;
-    logic [3:0][7:0] window_age;
-    logic [3:0][7:0] probe_age;
+    logic [8:0]      written_age;
+    logic [3:0][8:0] window_age;
+    logic [3:0][8:0] probe_age;
 
     // Take both ages and select after, to keep the forward compare off the age path
-    assign written_age = tick - dir_written_entry.stamp;
+    assign written_age = age_of(dir_written_entry, tick);
 
     for (genvar position = 0; position < 4; position++) begin : g_probe
         assign probe_slot[position] = lookup.home + 7'(position);
         assign forward[position] = dir_written & (dir_written_slot == probe_slot[position]);
         assign probe[position] = forward[position] ? dir_written_entry : window[position];
-        assign window_age[position] = tick - window[position].stamp;
+        assign window_age[position] = age_of(window[position], tick);
         assign probe_age[position] = forward[position] ? written_age : window_age[position];
     end
 
@@ -340,7 +361,8 @@ module rua_bank #(
     assign reserve_spare = reserve_count > RESERVE_WIDTH'(EVICT_SPARE);
     assign pending_cancel = (dir_written & (dir_written_slot == pending_slot)) | (~age_en & ~walk_active);
     assign pending_ok = pending & ~pending_cancel;
-    assign flush_issue = pending_ok & ((~lookup_valid & reserve_spare) | ((wait_count == WAIT_LIMIT) & reserve_available));
+    assign flush_issue = pending_ok & flush_room
+        & ((~lookup_valid & reserve_spare) | ((wait_count == WAIT_LIMIT) & reserve_available));
 
     // Lookup stage control
     logic p_confirm;
@@ -371,6 +393,7 @@ module rua_bank #(
     assign dir_entry.valid = ~flush_issue;
     assign dir_entry.fp = lookup.fp;
     assign dir_entry.stamp = tick;
+    assign dir_entry.old = 1'b0;
 
     // Updates in flight to a slot that is flushed or evicted can no longer be followed
     logic slot_released;
@@ -666,7 +689,7 @@ module rua_bank #(
     end
 
     // Scrubber: examine one slot a cycle while no flush waits
-    logic [7:0] scan_age;
+    logic [8:0] scan_age;
     logic       scan_walk;
     logic       scan_wanted;
     logic       examine;
@@ -674,8 +697,11 @@ module rua_bank #(
 
     assign scan_age = tick - scan_stamp;
     assign scan_walk = walk_active & (walk_left != 8'd0);
-    assign scan_wanted = scan_valid & (scan_walk | (age_en & (scan_age > table_timeout)));
+    assign scan_wanted = scan_valid & (scan_walk | (age_en & (scan_old | scan_age[8] | (scan_age[7:0] > table_timeout))));
     assign examine = ~pending_ok | flush_issue;
+
+    // Mark the slot under the scan pointer old once its stamp is 256 ticks behind
+    assign scan_mark = scan_valid & scan_age[8];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -698,23 +724,40 @@ module rua_bank #(
             wait_count <= 4'd0;
         end else if (~pending_ok | flush_issue) begin
             wait_count <= 4'd0;
-        end else if (wait_count != WAIT_LIMIT) begin
+        end else if (flush_room & (wait_count != WAIT_LIMIT)) begin
             wait_count <= wait_count + 4'd1;
         end
     end
 
     // Flush command: one pass over every slot
+    // The pass starts once every update accepted before the command has left
+    // the queue, the hold register, L and P. Each has then claimed its slot,
+    // and the pass takes the ones still in M and W with the pending data.
+    logic walk_waiting;
+    logic epoch;
+    logic older_waiting;
+
     assign flush_in_flight = (p_valid & (p_kind == KIND_FLUSH)) | (m_valid & (m_kind == KIND_FLUSH)) | (w_valid & (w_kind == KIND_FLUSH));
+    assign older_waiting = (req_valid & (head.epoch != epoch)) | (hold_valid & (hold.epoch != epoch))
+        | (lookup_valid & (lookup.epoch != epoch)) | (p_valid & (p_kind != KIND_FLUSH) & (p_request.epoch != epoch));
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            epoch <= 1'b0;
+            walk_waiting <= 1'b0;
             walk_active <= 1'b0;
             walk_left <= 8'd0;
             flush_done <= 1'b0;
         end else if (flush_start) begin
-            walk_active <= 1'b1;
-            walk_left <= 8'd128;
+            epoch <= ~epoch;
+            walk_waiting <= 1'b1;
             flush_done <= 1'b0;
+        end else if (walk_waiting) begin
+            if (~older_waiting) begin
+                walk_waiting <= 1'b0;
+                walk_active <= 1'b1;
+                walk_left <= 8'd128;
+            end
         end else begin
             if (examine & scan_walk) begin
                 walk_left <= walk_left - 8'd1;

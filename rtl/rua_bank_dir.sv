@@ -8,17 +8,20 @@ module rua_bank_dir (
     input  logic [6:0]      window_home,
     output logic [3:0]      window_valid,
     output logic [3:0][7:0] window_fp,
-    output logic [3:0][7:0] window_stamp,
+    output logic [3:0][8:0] window_stamp,
+    output logic [3:0]      window_old,
 
     input  logic [6:0]      scan_slot,
     output logic            scan_valid,
-    output logic [7:0]      scan_stamp,
+    output logic [8:0]      scan_stamp,
+    output logic            scan_old,
+    input  logic            scan_mark,
 
     input  logic            write_enable,
     input  logic [6:0]      write_slot,
     input  logic            write_valid,
     input  logic [7:0]      write_fp,
-    input  logic [7:0]      write_stamp
+    input  logic [8:0]      write_stamp
 );
 
     // Slot s is in column s[1:0], row s[6:2], so that a window of four
@@ -26,10 +29,11 @@ module rua_bank_dir (
     // per probe position.
     logic [127:0]      valid;
     logic [127:0][7:0] fp;
-    logic [127:0][7:0] stamp;
+    logic [127:0][8:0] stamp;
+    logic [127:0]      old;
 
     // Write one entry. Each slot has its own clock gate, because enable
-    // multiplexers on all 2,176 directory flops would double their area.
+    // multiplexers on all 2,304 directory flops would double their area.
     // The write port must be driven from flops: the gate sees its clock
     // ahead of the flops and needs a longer setup on its enable.
     for (genvar column = 0; column < 4; column++) begin : g_store
@@ -38,7 +42,8 @@ module rua_bank_dir (
             logic       slot_clk;
             logic       slot_valid;
             logic [7:0] slot_fp;
-            logic [7:0] slot_stamp;
+            logic [8:0] slot_stamp;
+            logic       slot_old;
 
             assign selected = write_enable & (write_slot == 7'(row * 4 + column));
 
@@ -62,9 +67,19 @@ module rua_bank_dir (
                 slot_stamp <= write_stamp;
             end
 
+            // Mark the slot old for the scrubber, and clear the mark with every write
+            always_ff @(posedge clk) begin
+                if (rst || selected) begin
+                    slot_old <= 1'b0;
+                end else if (scan_mark && (scan_slot == 7'(row * 4 + column))) begin
+                    slot_old <= 1'b1;
+                end
+            end
+
             assign valid[row * 4 + column] = slot_valid;
             assign fp[row * 4 + column] = slot_fp;
             assign stamp[row * 4 + column] = slot_stamp;
+            assign old[row * 4 + column] = slot_old;
         end
     end
 
@@ -76,7 +91,8 @@ module rua_bank_dir (
     logic [3:0]      column_written;
     logic [3:0]      column_valid;
     logic [3:0][7:0] column_fp;
-    logic [3:0][7:0] column_stamp;
+    logic [3:0][8:0] column_stamp;
+    logic [3:0]      column_old;
 
     for (genvar column = 0; column < 4; column++) begin : g_column
         // Columns left of the home column come from the next row
@@ -86,6 +102,7 @@ module rua_bank_dir (
         assign column_valid[column] = column_written[column] ? write_valid : valid[column_slot[column]];
         assign column_fp[column] = column_written[column] ? write_fp : fp[column_slot[column]];
         assign column_stamp[column] = column_written[column] ? write_stamp : stamp[column_slot[column]];
+        assign column_old[column] = ~column_written[column] & old[column_slot[column]];
     end
 
     // Rotate into probe order
@@ -96,6 +113,7 @@ module rua_bank_dir (
         assign window_valid[position] = column_valid[column];
         assign window_fp[position] = column_fp[column];
         assign window_stamp[position] = column_stamp[column];
+        assign window_old[position] = column_old[column];
     end
 
     // Scrubber read, with the write of this cycle
@@ -104,5 +122,6 @@ module rua_bank_dir (
     assign scan_written = write_enable & (write_slot == scan_slot);
     assign scan_valid = scan_written ? write_valid : valid[scan_slot];
     assign scan_stamp = scan_written ? write_stamp : stamp[scan_slot];
+    assign scan_old = ~scan_written & old[scan_slot];
 
 endmodule

@@ -5,10 +5,11 @@ module rua_dispatch #(
 ) (
     input  logic              clk,
     input  logic              rst,
+    input  logic              flush_start,
     input  logic              in_valid,
     input  logic [105:0]      in_data,
     output logic [3:0]        bank_req_valid,
-    output logic [3:0][120:0] bank_req_data,
+    output logic [3:0][121:0] bank_req_data,
     input  logic [3:0]        bank_req_pop,
     output logic              update_accepted,
     output logic              update_dropped
@@ -26,6 +27,8 @@ module rua_dispatch #(
     logic [120:0] stage_data;
     logic [3:0]   bank_full;
     logic [3:0]   bank_write;
+    logic         epoch;
+    logic [121:0] tagged_data;
 
     // Hash operation and key
     assign hash_input = in_data[41:0];
@@ -46,6 +49,18 @@ module rua_dispatch #(
         stage_data <= {hash[16:9], hash[8:2], in_data};
     end
 
+    // Tag each accepted update with the flush epoch, which turns at every
+    // flush command, so that the banks can tell the updates accepted before it
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            epoch <= 1'b0;
+        end else if (flush_start) begin
+            epoch <= ~epoch;
+        end
+    end
+
+    assign tagged_data = {epoch, stage_data};
+
     // Accept into the bank's queue or drop
     assign bank_write = {4{stage_valid}} & stage_bank & ~bank_full;
     assign update_accepted = |bank_write;
@@ -55,9 +70,9 @@ module rua_dispatch #(
         logic [COUNT_WIDTH-1:0]   store_count;
         logic [POINTER_WIDTH-1:0] store_read;
         logic [POINTER_WIDTH-1:0] store_write;
-        logic [STORE_DEPTH-1:0][120:0] store;
+        logic [STORE_DEPTH-1:0][121:0] store;
         logic                     head_valid;
-        logic [120:0]             head;
+        logic [121:0]             head;
         logic                     head_free;
         logic                     store_empty;
         logic                     take_store;
@@ -99,7 +114,7 @@ module rua_dispatch #(
         // Write the store whenever the bank accepts, since the slot is free either way
         always_ff @(posedge clk) begin
             if (bank_write[bank]) begin
-                store[store_write] <= stage_data;
+                store[store_write] <= tagged_data;
             end
         end
 
@@ -107,7 +122,7 @@ module rua_dispatch #(
             if (take_store) begin
                 head <= store[store_read];
             end else if (take_input) begin
-                head <= stage_data;
+                head <= tagged_data;
             end
         end
 

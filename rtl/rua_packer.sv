@@ -8,6 +8,7 @@ module rua_packer #(
     input  logic              scan_en,
 
     input  logic [3:0]        vic_push,
+    input  logic              evicting,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0][127:0] vic_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -25,6 +26,7 @@ module rua_packer #(
     input  logic [5:0]        credit_value,
     output logic [5:0]        credit_count,
     output logic [7:0]        rows_in_use,
+    output logic              flush_room,
     output logic              stat_packet,
     output logic              stat_flit,
     output logic [3:0]        stat_records,
@@ -916,6 +918,42 @@ module rua_packer #(
             queue_read_ptr <= queue_read_ptr + DESC_BITS'(queue_pop);
             queue_count <= queue_count + (DESC_BITS + 1)'(close_first_valid) + (DESC_BITS + 1)'(close_second_valid)
                 - (DESC_BITS + 1)'(queue_pop);
+        end
+    end
+
+    // Allow flushes while the packer has room beyond the evictions
+    // Under the workload the evictions alone keep the intake and the router
+    // port busy seven cycles in eight. While the tables evict, a flush waits
+    // until at most four records wait in the victim FIFOs and fewer than six
+    // closed packets wait for the port, so that the rows and the victim
+    // entries stay free for evictions. Without evictions a flush takes what
+    // the banks allow, as the flush bounds assume.
+    localparam int FLUSH_QUEUE_LIMIT = 6;
+    localparam int FLUSH_VICTIM_LIMIT = 4;
+    localparam logic [4:0] EVICT_HOLD = 5'd31;
+
+    logic [COUNT_BITS+1:0] victim_total;
+    logic [4:0]            evict_timer;
+
+    assign victim_total = (COUNT_BITS + 2)'(victim_count[0]) + (COUNT_BITS + 2)'(victim_count[1])
+        + (COUNT_BITS + 2)'(victim_count[2]) + (COUNT_BITS + 2)'(victim_count[3]);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            evict_timer <= '0;
+        end else if (evicting) begin
+            evict_timer <= EVICT_HOLD;
+        end else if (evict_timer != '0) begin
+            evict_timer <= evict_timer - 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            flush_room <= 1'b0;
+        end else begin
+            flush_room <= (evict_timer == '0)
+                || ((queue_count < (DESC_BITS + 1)'(FLUSH_QUEUE_LIMIT)) && (victim_total <= (COUNT_BITS + 2)'(FLUSH_VICTIM_LIMIT)));
         end
     end
 

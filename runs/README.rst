@@ -326,14 +326,14 @@ bands-7   b44656d*  clock tree and global   -29.0     -2669.8   +10.0   0       
 ci-16     08c2e90   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 16 min 2 s alone on the
                                                                                        machine; place-global 4 min 43 s
                                                                                        (runs/ci_time.rst)
-stages-1  5aee391*  lane stage cases        \-        \-        \-      \-        \-   early and late clock arrival at SS behind
+stages-1  ec71126*  lane stage cases        \-        \-        \-      \-        \-   early and late clock arrival at SS behind
                                                                                        each lane delay stage and a BUFx12 branch;
                                                                                        HB2xp67 adds 43.6 ps midway, 26 in the
                                                                                        table (runs/lane_clock.rst)
-lanetest  9e4f103   flow tests of 5aee391   \-        \-        \-      \-        \-   long case lane 1 passes at 91.2 ps (early),
+lanetest  9e4f103   flow tests of ec71126   \-        \-        \-      \-        \-   long case lane 1 passes at 91.2 ps (early),
 -1                  with the released lane                                             so 1 of 8 items fails (runs/lane_clock.rst)
                     report
-flowtest  3bb3aac   make flow-tests in a    \-        \-        \-      \-        \-   9 of 9 pass: long case lane 1 fails at
+flowtest  65ca077   make flow-tests in a    \-        \-        \-      \-        \-   9 of 9 pass: long case lane 1 fails at
 -1                  clean clone                                                        107.0 ps late (91.2 early), sta units 19 of
                                                                                        19; 38 s (runs/flow_units.rst)
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================

@@ -11,7 +11,7 @@ Lane capture clock
 Sign-off's port skew compares each lane's capture flops with the mean clock
 arrival of the lane's 589 registers and allows 50 ps; the specification
 allows 100 ps from the ``rx_clk`` pin to a capture flop, which the lane
-report measures with the late derate (correction: until 5aee391 it measured
+report measures with the late derate (correction: until ec71126 it measured
 the early arrival, as ``runs/lane_clock.rst`` explains). On route-3 the
 capture branch from the
 root net put the flops at 37 to 45 ps against lane means of 88 to 111 ps.

@@ -18,7 +18,7 @@ log line state a 5 ps mark, and so does ``runs/release_1.1.rst``. The mark's
 other uses (the room on launched paths and each register's need) are
 arithmetic on path slacks in seconds and were right.
 
-3bb3aac passes ``-slack_max [sta::time_sta_ui $setup_mark]``. From the next
+65ca077 passes ``-slack_max [sta::time_sta_ui $setup_mark]``. From the next
 run of the repair stage on, endpoints with 0 to 5 ps of setup at SS are taken
 as well. Those with LVT cells that the ECO can swap are counted and left to
 the ECO, and registers at the others get useful skew. Releases 1.1 and 1.2

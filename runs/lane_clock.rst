@@ -9,7 +9,7 @@ report called it the late delay. All lane clock figures so far are early
 arrivals (own-1 to own-8), including the 79.0 to 87.1 ps of release 1.2 and
 the lane rows of the insertion table in ``doc/integration.rst``.
 
-5aee391 takes the late arrival from the capture clock of the hold path end,
+ec71126 takes the late arrival from the capture clock of the hold path end,
 which a hold check times late, and holds that to 100 ps. The report prints
 the early arrival of the same flop beside it, and ``lane_CORNER.tsv`` gains
 the column ``pin_to_clk_early``. The other items are computed as before.
@@ -32,7 +32,7 @@ BUFx2, BUFx2, BUFx12 (short case, all lanes)  70.6 ps   81.8 ps   70.6 ps, PASS 
 BUFx2, HB2xp67, BUFx12 (long case)            91.2 ps   107.0 ps  91.2 ps, PASS    107.0 ps, FAIL
 ============================================  ========  ========  ===============  ===============
 
-flowtest-1 ran ``make flow-tests`` in a clean clone of 3bb3aac and ended
+flowtest-1 ran ``make flow-tests`` in a clean clone of 65ca077 and ended
 with ``flow tests: PASS, 9 of 9`` in 38 s. lanetest-1 ran the same driver
 with the lane report of 9e4f103. It passed lane 1 of the long case at
 91.2 ps, so the driver failed that item and ended with ``flow tests: FAIL,
@@ -183,7 +183,7 @@ the port skew, the resample hold and the shift hold at the lane pins.
 Not checked
 -----------
 
-The lane report of 5aee391 has not run on a routed database with extracted
+The lane report of ec71126 has not run on a routed database with extracted
 parasitics, and ``make own-checks-selftest`` was not run. The cases are
 timed on placement estimates with one branch buffer within 11 um of its
 flops. The released estimates above and their effect on port skew and slack

@@ -155,7 +155,7 @@ specification states the 100 ps pin to capture flop limit with the lane
 clocks, so it is held on both the data path and the clock path. Merged again
 from the SS and FF measurements above, the clock path of the capture flops
 took 111.0, 106.6, 98.4 and 91.6 ps in lanes 0 to 3, so lanes 0 and 1 miss
-it on the cts-2 tree. Correction: until 5aee391 the clock figure was the
+it on the cts-2 tree. Correction: until ec71126 the clock figure was the
 early arrival at CLK, from the setup view, and not the late delay that the
 table above names, so these four figures are early arrivals
 (``runs/lane_clock.rst``). The checks are not part of CI, since they need

@@ -56,7 +56,7 @@ Correction: the step passed its setup mark to ``find_timing_paths`` as
 ``-slack_max 5e-12``, which that option reads in ps, so the mark was
 5e-12 ps and only the endpoints that failed setup were taken. Repair-5 ran
 with that bound, so the 111 registers it moved were all taken from failing
-endpoints. 3bb3aac passes the mark in ps (``runs/flow_units.rst``).
+endpoints. 65ca077 passes the mark in ps (``runs/flow_units.rst``).
 
 What was run
 ------------

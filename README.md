@@ -118,7 +118,7 @@ the figures of release 1.1 and signoff-K beside its own, is
     floorplan check does not trace the chains after the tree (the scan
     shift simulation does).
 10. The repair stage read its 5 ps setup mark as 5e-12 ps in releases 1.1
-    and 1.2, so its useful skew took only failing endpoints. 3bb3aac passes
+    and 1.2, so its useful skew took only failing endpoints. 65ca077 passes
     the mark in ps, and the mended stage has not run on a routed database
     ([runs/flow_units.rst](runs/flow_units.rst)).
 
