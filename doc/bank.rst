@@ -5,8 +5,8 @@ Each of the four combine banks (``rua_bank``) is a hash table of 128 slots that
 merges one update per cycle. The key macro holds ``{insert_time[21:0],
 operation[1:0], key[39:0]}`` for each slot and the value macro holds the 64-bit
 value. A directory in flip-flops (``rua_bank_dir``) holds a valid bit, the 8-bit
-fingerprint and an 8-bit stamp per slot, so that a lookup never has to probe the
-macros. The merge datapath is ``rua_merge``.
+fingerprint, a 9-bit stamp and an old mark per slot, so that a lookup never has
+to probe the macros. The merge datapath is ``rua_merge``.
 
 Ports
 -----
@@ -15,8 +15,9 @@ Ports
 Port               Dir    Width  Function
 =================  =====  =====  ===========================================================
 ``req_valid``      in     1      queue head is valid
-``req_data``       in     121    queue head: fingerprint [120:113], home [112:106],
-                                 operand [105:42], operation [41:40], key [39:0]
+``req_data``       in     122    queue head: flush epoch [121], fingerprint [120:113],
+                                 home [112:106], operand [105:42], operation [41:40],
+                                 key [39:0]
 ``req_pop``        out    1      the head is taken in this cycle
 ``now``            in     22     free-running core cycle count
 ``age_en``         in     1      ``CTRL.AGE_EN``
@@ -24,6 +25,7 @@ Port               Dir    Width  Function
 ``flush_start``    in     1      one-cycle pulse, starts a flush pass
 ``flush_done``     out    1      the pass has finished and its last entry has been pushed;
                                  cleared by ``flush_start`` and by reset
+``flush_room``     in     1      the packer has room for a flush
 ``vic_push``       out    1      one victim or flushed entry on ``vic_data``
 ``vic_data``       out    128    ``{insert_time[21:0], value[63:0], operation[1:0], key[39:0]}``
 ``vic_pop``        in     1      the packer removed one entry of this bank's victim FIFO
@@ -84,12 +86,14 @@ You can predict the outcome of a lookup from these rules, applied in order:
 3. **Insert.** Otherwise the first free slot of the window is taken.
 4. **Evict.** Otherwise the oldest entry of the window is evicted and replaced.
 
-The stamp of a slot is ``now[13:6]`` in the L cycle of its insert, and the key
+The stamp of a slot is ``now[14:6]`` in the L cycle of its insert, and the key
 word carries the full ``now`` of the same cycle as ``insert_time``. The age of
-an entry is ``(now[13:6] - stamp) mod 256`` ticks. The oldest entry is the one
+an entry is ``(now[14:6] - stamp) mod 512`` ticks, held at 256 once it reaches
+256 or once the scrubber has marked the slot old. The oldest entry is the one
 with the largest age, and among equal ages the one at the lowest probe position
 (home first). Entries inserted within one 64-cycle tick are therefore equally
-old, and the eviction order only resolves whole ticks.
+old, so are all entries of 256 ticks or more, and the eviction order only
+resolves whole ticks.
 
 An eviction, and also a flush, reserves one entry of the victim FIFO in L. The
 bank counts free entries itself: the count starts at ``VICTIM_DEPTH`` after
@@ -144,18 +148,25 @@ Scrubber and flush
 A scan pointer examines one slot per cycle in turn. A valid slot is wanted for a
 flush when ``age_en`` is set and its age exceeds ``table_timeout``, or, during
 a flush pass, whatever its age. The pointer stops while a flush is waiting and
-moves on in the cycle in which the flush issues.
+moves on in the cycle in which the flush issues. The scrubber marks the slot
+under the pointer old when its stamp is 256 or more ticks behind. Each mark is
+a flop of its own, cleared by every directory write to the slot. The pointer
+passes every slot at least once in 32 ticks while the router port returns
+credits, so a 9-bit age is marked before it can come round at 512.
 
-A flush issues in L in one of two ways:
+A flush issues in L only while ``flush_room`` is high, in one of two ways:
 
-* in a cycle in which L holds no update and at most one victim entry is in
-  use (reserved or not yet popped),
-* after it has waited for 15 cycles, in the next cycle in which one victim
-  entry is free, whether L is busy or not.
+* in a cycle in which L holds no update and at most half the victim entries
+  are in use (reserved or not yet popped),
+* after it has waited for 15 cycles with ``flush_room`` high, in the next
+  cycle in which one victim entry is free, whether L is busy or not.
 
-It therefore issues no later than the 16th cycle after the slot was found
-unless the victim FIFO is full. When it takes a busy L, the update in L stays
-there and the queue is not popped for that cycle.
+It therefore issues no later than the 16th cycle with room after the slot was
+found unless the victim FIFO is full. When it takes a busy L, the update in L
+stays there and the queue is not popped for that cycle. The packer holds
+``flush_room`` high unless a table has evicted in the last 32 cycles and more
+than four records wait in its victim FIFOs or six closed packets wait for the
+router port.
 
 A flush clears the valid bit in L, reads both words with the pending-data rule
 and pushes the entry in W. It therefore includes every update in P, M and W to
@@ -168,15 +179,21 @@ The other victim entries are kept for evictions. If a flush pass took a
 reservation in every idle cycle, it would keep the victim FIFO full while the
 packer drains it. Each eviction would then wait in L for a ``vic_pop``, and a
 run of evicting updates to one bank would overflow its queue during the flush.
-Two entries in flight still give a flush rate of about 0.4 entries per cycle
-in a bank, above its quarter share of the packer intake when all banks flush.
+Under the workload the evictions alone keep the packer intake and the router
+port busy seven cycles in eight, so four banks flushing in their idle cycles
+would fill the rows and the send queue behind them. ``flush_room`` limits the
+flushes to what the packer leaves while the tables evict.
 
 A waiting flush is dropped when the slot is written in L before the flush
 issues (an eviction replaced it), and when ``age_en`` is cleared outside a
 flush pass.
 
-``flush_start`` starts a pass of 128 consecutive examinations from the current
-scan position, with the same wait rule. ``flush_done`` is set once all 128
+``flush_start`` turns the bank's flush epoch and arms a pass. The pass starts
+once no update of the old epoch is in the queue head, the hold register, L or
+P, so every update accepted before the command has claimed its slot in L and
+cannot be sent back to it. It is then 128 consecutive examinations from the
+current scan position, with the same wait rule, and it takes the updates
+still in M and W with the pending data. ``flush_done`` is set once all 128
 slots have been examined, no flush is waiting and no flushed entry is still in
 P, M or W.
 
@@ -215,8 +232,8 @@ The two single-cycle loops are built for the 1.0 GHz clock as follows:
   is held as four columns of 32 slots (slot *s* in column ``s mod 4``), so a
   window needs one 32:1 read per column.
 * The tick for stamps and ages is a register in the bank, loaded with
-  ``(now + 1)[13:6]`` and cleared by the reset that also clears ``now``, so
-  that it equals ``now[13:6]`` in every cycle out of reset. The loop then does not start at the cycle counter, which is
+  ``(now + 1)[14:6]`` and cleared by the reset that also clears ``now``, so
+  that it equals ``now[14:6]`` in every cycle out of reset. The loop then does not start at the cycle counter, which is
   placed in the register block at the south edge.
 * The merge loop in M runs a Kogge-Stone adder and a tree comparator side by
   side after the one bypass multiplexer, and selects by operation.
@@ -225,7 +242,7 @@ In P, the key comparison is made separately for each pending source, so only
 one comparator waits for the macro data.
 
 Each directory slot is written through its own clock gate, whose test enable
-is ``scan_en``. This replaces an enable multiplexer on each of the 2,176
+is ``scan_en``. This replaces an enable multiplexer on each of the 2,304
 directory flip-flops. The gate's clock pin is ahead of the flops that it clocks
 in the tree and its enable needs a longer setup than a flop, so the enables
 and the written data are decoded from the directory write register alone. An

@@ -85,18 +85,27 @@ Margin  none                                        after one cycle (to Lock)
 Lock    all four lanes every cycle                  a lane error or a lane reset (to Idle)
 ======  ==========================================  ==============================================
 
-A lane holds a marker from the cycle after it has read one, and stops reading
-until the search ends. When all four lanes hold a marker in the same cycle,
+Each lane counts the idle words (payload zero) that it reads in a row, from 0
+at the start or restart of a search. A lane holds a marker from the cycle
+after it has read one with a count of 16, and stops reading until the search
+ends. A valid update sets bit 16 of lane 3, so no run of updates gives lane 3
+the count. Four held markers lie at most 7 cycles apart at the aligner and the
+lanes' read delays differ by at most 6 cycles (4 of skew, 1 of phase and 1 of
+synchronizer), so a marker held on another lane that came from an update
+would have to lie within 13 words of lane 3's marker. Those words are idle on
+every lane, or lane 3's marker lies among that lane's 16 idle words, so the
+four markers of a lock always come from one link cycle at the sender. When all four lanes hold a marker in the same cycle,
 the next cycle is the margin cycle, and the lanes read together from the cycle
 after that. The first update is presented one cycle later still.
 
 At the start of a search, and again whenever a search restarts, every read
 pointer jumps to its synchronized write pointer. The backlog that a held lane
 builds up cannot drain otherwise, because the lanes write and read at the same
-rate. A marker that is already in a FIFO at that moment is dropped, and the next
-one is used. With the marker repeated every 32 cycles, the bench locked within
-40 cycles of the ``CTRL`` write, and within 80 cycles at a period of 80. In
-general you should allow two marker periods and 16 cycles.
+rate. A marker that is already in a FIFO at that moment is dropped, and so is
+one read fewer than 16 words after the jump. The next one is used. A restart
+comes 7 cycles after the first marker was held, so every lane then reads at
+least 18 idle words before the next marker at a period of 32, and the search
+locks on it. You should allow two marker periods and 16 cycles.
 
 A write of ``CTRL.ALIGN`` while ``rx_rst_n`` is asserted in the core domain is
 ignored, and a lane reset ends a search in progress. In both cases
@@ -139,11 +148,16 @@ the bank in the same cycle does not make room, so that ``bank_req_pop`` never
 reaches the accept decision. ``update_accepted`` or ``update_dropped`` pulses
 in that cycle.
 
+Each accepted update carries a flush epoch bit, which turns at every
+``flush_start``. An update accepted in the cycle of ``flush_start`` carries
+the old epoch, so the banks can tell the updates that a flush command must
+cover from the later ones.
+
 Each queue is a head register and a circular store of ``QUEUE_DEPTH`` - 1
 entries. The head is loaded from the store, or straight from the registered
 update when the store is empty, so an update reaches ``bank_req_valid`` two
 cycles after the aligner presents it. ``bank_req_pop`` selects the head's next
-value and has a fanout of 121 flops. The bank should therefore drive it from
+value and has a fanout of 122 flops. The bank should therefore drive it from
 early in its cycle.
 
 Register handshake

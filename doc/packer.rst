@@ -18,6 +18,7 @@ Port                 Dir    Width       Function
 ``clk``, ``rst``     in     1           core clock, synchronous reset (active high)
 ``scan_en``          in     1           test enable of the macros and clock gates
 ``vic_push``         in     4           one entry pushed into the bank's victim FIFO
+``evicting``         in     1           a table evicted an entry (any bank's ``stat_evict``)
 ``vic_data``         in     4 x 128     {insertion time [127:106], value [105:42],
                                         operation [41:40], key [39:0]}
 ``vic_pop``          out    4           one entry has left the bank's FIFO
@@ -27,6 +28,7 @@ Port                 Dir    Width       Function
 ``flush_start``      in     1           start a flush (pulse)
 ``bank_flush_done``  in     4           each bank's flush pass is over (level)
 ``flush_done``       out    1           the flush is complete (pulse)
+``flush_room``       out    1           the banks may issue flushes
 ``credit_load``      in     1           load ``credit_value`` into the credit count
 ``credit_value``     in     6           value to load
 ``credit_count``     out    6           credit count
@@ -195,6 +197,15 @@ is ignored. The packer then proceeds in the following order.
 Entries that the banks evict after their flush pass are not waited for, so a
 flush completes under full load. Records taken after the flush open new packets,
 which close by the usual rules.
+
+``flush_room`` tells the banks whether the packer can take flushed entries
+beyond the evictions. It is high unless ``evicting`` was seen in the last 32
+cycles and either more than four entries wait in the victim FIFOs or six or
+more closed packets wait in the send queue. The flag leaves a flop. Under the
+workload the evictions take seven of every eight port cycles, so a flush then
+fills the eighth and the rows and the victim entries stay free for the
+evictions. Without evictions a flush runs as fast as the banks allow, which
+the interface's flush bounds assume.
 
 Status
 ------
