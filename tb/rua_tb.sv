@@ -171,11 +171,21 @@ module rua_tb;
                                  test_burst();
                                  test_capacity();
                              end
-            "combine":       test_combine();
+            "combine":       begin
+                                 test_combine();
+                                 test_ageing();
+                             end
             "evict":         test_evict();
-            "flush":         test_flush();
+            "flush":         begin
+                                 test_flush();
+                                 test_flush_workload();
+                                 test_flush_congested();
+                             end
             "packets":       test_packets();
-            "lanes":         test_lanes();
+            "lanes":         begin
+                                 test_lanes();
+                                 test_align_traffic();
+                             end
             "registers":     test_registers();
             "resets":        test_resets();
             "reset_access":  test_reset_access();

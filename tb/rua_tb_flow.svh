@@ -90,6 +90,7 @@
     int     flush_node_records [int];
     longint flush_write_request;
     longint flush_write_ack;
+    longint flush_packets_before;
 
     function automatic void flush_records(ref int records [int]);
         logic [41:0] index;
@@ -142,22 +143,27 @@
     // Write CTRL.FLUSH, counting the records it must send beforehand
     task automatic flush_command();
         flush_records(flush_node_records);
+        flush_packets_before = packets_seen;
         reg_write(REG_CTRL, ctrl_value | CTRL_FLUSH);
         flush_write_request = access_request_cycle;
         flush_write_ack = access_ack_cycle;
     endtask
 
-    task automatic flush_and_wait(bit credits_flow = 1'b1);
+    task automatic flush_and_wait(bit credits_flow = 1'b1, bit traffic = 1'b0);
         flush_command();
-        flush_complete(credits_flow);
+        flush_complete(credits_flow, traffic);
     endtask
 
     // Wait for FLUSH_BUSY to clear. The write is performed before its
     // acknowledge and a read after its request, so the flush has lasted at
     // least from the write's acknowledge to the request of the last read
     // that saw FLUSH_BUSY. That time is held to the bound for the packets
-    // the model allows, unless credits were withheld.
-    task automatic flush_complete(bit credits_flow);
+    // the model allows, unless credits were withheld. Packets closed by
+    // traffic during the flush count as its own, and the model cannot
+    // predict them. With traffic set, the packets are therefore bounded
+    // from the router port: all but 32 of them are sent before the flush
+    // completes, and one more may have been in flight at the write.
+    task automatic flush_complete(bit credits_flow, bit traffic = 1'b0);
         logic [31:0] status;
         longint      write_request;
         longint      write_ack;
@@ -185,7 +191,11 @@
         // Hold the shortest duration to the bound
         shortest = busy_request - write_ack;
         longest = access_ack_cycle - write_request;
-        packets = flush_packets(flush_node_records, longest);
+        if (traffic) begin
+            packets = int'(packets_seen - flush_packets_before) + 1 + FLUSH_DESCRIPTORS;
+        end else begin
+            packets = flush_packets(flush_node_records, longest);
+        end
         bound = flush_bound(packets);
         flush_count++;
         note($sformatf("flush %0d: between %0d and %0d cycles, bound %0d for at most %0d packets",

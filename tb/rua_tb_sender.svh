@@ -99,6 +99,9 @@ class link_sender;
     logic [119:0] history [HISTORY];
     longint       generated;
     bit           training;
+    bit           training_next;
+    int           training_idle;
+    longint       marker_base;
     bit           offer_logging;
     offer_t       queue [$];
     offer_log_t   offer_log [$];
@@ -112,6 +115,9 @@ class link_sender;
         this.expected = expected;
         generated = -1;
         training = 1'b1;
+        training_next = 1'b0;
+        training_idle = 0;
+        marker_base = 0;
         offer_logging = 1'b0;
         offered_updates = 0;
         errors = 0;
@@ -140,8 +146,13 @@ class link_sender;
     function logic [119:0] next_payload(longint index, longint cycle);
         offer_t     offer;
         offer_log_t entry;
+        if (training_next && queue.size() == 0) begin
+            training = 1'b1;
+            training_next = 1'b0;
+            marker_base = index + longint'(training_idle);
+        end
         if (training) begin
-            return (index % TRAINING_PERIOD == 0) ? marker_payload() : '0;
+            return ((index - marker_base) % TRAINING_PERIOD == 0) ? marker_payload() : '0;
         end
         if (queue.size() == 0) begin
             return '0;
@@ -189,6 +200,13 @@ class link_sender;
         entry.fault_lane = 2'(lane);
         entry.update = update;
         queue.push_back(entry);
+    endfunction
+
+    // Send the training pattern once the queue is empty, its first marker
+    // after the given number of idle words
+    function void train_after_queue(int idle_words);
+        training_next = 1'b1;
+        training_idle = idle_words;
     endfunction
 
     function void offer_idle(int count);

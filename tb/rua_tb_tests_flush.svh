@@ -37,13 +37,13 @@
         wait_offered_count(1000 + 1);
         reg_read(REG_UPDATES_DROPPED, dropped[0]);
         note($sformatf("flush during traffic, %0d dropped so far", dropped[0]));
-        flush_and_wait();
+        flush_and_wait(1'b1, 1'b1);
         reg_read(REG_UPDATES_DROPPED, dropped[0]);
         note($sformatf("first flush done, %0d dropped so far", dropped[0]));
         wait_offered_count(2200 + 1);
         reg_read(REG_UPDATES_DROPPED, dropped[0]);
         note($sformatf("second flush during traffic, %0d dropped so far", dropped[0]));
-        flush_and_wait();
+        flush_and_wait(1'b1, 1'b1);
         reg_read(REG_UPDATES_DROPPED, dropped[0]);
         note($sformatf("second flush done, %0d dropped so far", dropped[0]));
         drain();
@@ -82,6 +82,130 @@
 
         drain();
         check_accounting(1'b1, 0);
+    endtask
+
+    // Keep one update of a new key in every link cycle until told to stop
+    bit feeding = 1'b0;
+
+    task automatic feed_workload();
+        while (feeding) begin
+            if (sender.queue.size() < 32) begin
+                for (int i = 0; i < 32; i++) begin
+                    offer(fresh_update(random_below(16), 2'(random_below(4))));
+                end
+            end
+            @(posedge core_clk);
+        end
+    endtask
+
+    // Flush commands under the budget workload. Flushes may take only spare
+    // capacity, so no update may be dropped during them or between them.
+    task automatic test_flush_workload();
+        localparam int FLUSHES = 2;
+        localparam int WARM = 3000;
+        logic [31:0] dropped [2];
+        longint      start;
+        int          gap;
+        watchdog_cycles = cycle + 40000;
+        power_on();
+        bring_up(CTRL_AGE_EN);
+        note("flushes under the workload");
+        start = sender.offered_updates;
+        feeding = 1'b1;
+        fork
+            feed_workload();
+        join_none
+        wait_offered_count(start + WARM);
+        reg_read(REG_UPDATES_DROPPED, dropped[0]);
+        check(dropped[0] == 0, $sformatf("%0d updates dropped under the workload before the first flush", dropped[0]));
+
+        for (int flush = 0; flush < FLUSHES; flush++) begin
+            flush_and_wait(1'b1, 1'b1);
+            reg_read(REG_UPDATES_DROPPED, dropped[1]);
+            check(dropped[1] == dropped[0],
+                  $sformatf("flush %0d of %0d under the workload: UPDATES_DROPPED rose from %0d to %0d", flush + 1, FLUSHES,
+                            dropped[0], dropped[1]));
+            dropped[0] = dropped[1];
+
+            // Traffic alone until the next flush
+            gap = 200 + random_below(1301);
+            wait_cycles(gap);
+            reg_read(REG_UPDATES_DROPPED, dropped[1]);
+            check(dropped[1] == dropped[0],
+                  $sformatf("%0d updates dropped in the %0d cycles after flush %0d of %0d", dropped[1] - dropped[0], gap,
+                            flush + 1, FLUSHES));
+            dropped[0] = dropped[1];
+        end
+        feeding = 1'b0;
+        wait_offered();
+        reg_read(REG_UPDATES_DROPPED, dropped[1]);
+        note($sformatf("%0d updates offered, %0d dropped", sender.offered_updates - start, dropped[1]));
+
+        // Account the drops, so that the end check looks at the records
+        expected_drops = dropped[1];
+        drain();
+        check_accounting(1'b0, 0);
+    endtask
+
+    // Flush of a congested port. Updates wait in the bank queues behind
+    // evictions when the write comes, and each one that was accepted must
+    // leave in a record of the flush or of an eviction.
+    task automatic test_flush_congested();
+        localparam int UPDATES = 1500;
+        logic [31:0] inserts;
+        logic [31:0] evictions;
+        logic [31:0] flushes;
+        logic [31:0] dropped;
+        int unsigned lost;
+        int unsigned mismatches;
+        int          nodes;
+        int          release_delay;
+        watchdog_cycles = cycle + 40000;
+        power_on();
+        bring_up('0);
+        reg_write(REG_PACKET_TIMEOUT, 32'd21);
+        nodes = 24 + random_below(17);
+        release_delay = random_below(301);
+        note($sformatf("flush of a congested port, %0d updates for %0d nodes, credits withheld", UPDATES, nodes));
+
+        // Fill the tables and the packer with the credits held
+        credit_hold = 1'b1;
+        credit_allowance = 0;
+        for (int i = 0; i < UPDATES; i++) begin
+            offer(fresh_update(random_below(nodes), 2'(random_below(4))));
+        end
+        wait_offered(100);
+        reg_read(REG_UPDATES_DROPPED, dropped);
+        note($sformatf("%0d updates dropped with the credits held", dropped));
+
+        // Flush, with the credits returned some cycles after the request
+        fork
+            flush_command();
+            begin
+                @(posedge cfg_req);
+                wait_cycles(release_delay);
+                credit_hold = 1'b0;
+            end
+        join
+        flush_complete(1'b0);
+        reg_read(REG_INSERTS, inserts);
+        reg_read(REG_EVICTIONS, evictions);
+        reg_read(REG_FLUSHES, flushes);
+        check(inserts == evictions + flushes,
+              $sformatf("%0d entries left in the tables once FLUSH_BUSY cleared: INSERTS %0d, EVICTIONS %0d, FLUSHES %0d",
+                        int'(inserts - evictions - flushes), inserts, evictions, flushes));
+
+        // Drain the port; every accepted update must be in a record
+        wait_router_quiet();
+        mismatches = expected_table.compare_once(10, lost);
+        check(mismatches == 0, $sformatf("%0d keys with wrong records after the flush of a congested port", mismatches));
+        check(lost == dropped,
+              $sformatf("%0d accepted updates have no record after the flush: %0d offered updates undelivered, UPDATES_DROPPED %0d",
+                        int'(lost - dropped), lost, dropped));
+
+        expected_drops = dropped;
+        drain();
+        check_accounting(1'b0, 0);
     endtask
 
     // Wait for a number of packets, or the whole time when none may come

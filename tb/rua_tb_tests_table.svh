@@ -207,3 +207,222 @@
         drain();
         check_accounting(1'b1, 0);
     endtask
+
+    // Table time at which an update offered now reaches the lookup stage
+    function automatic longint table_time();
+        return cycle + 2 + longint'(lookup_latency) - tick_origin;
+    endfunction
+
+    task automatic wait_table_time(longint when);
+        while (table_time() < when) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    function automatic longint offer_cycle_of(update_t update);
+        foreach (sender.offer_log[i]) begin
+            if (sender.offer_log[i].update.key == update.key && sender.offer_log[i].update.op == update.op) begin
+                return sender.offer_log[i].cycle;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic longint record_cycle_of(update_t update);
+        foreach (record_log[i]) begin
+            if (record_log[i].key == update.key && record_log[i].op == update.op) begin
+                return record_log[i].cycle;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Latest record of an aged entry: its timeout and one tick, the scan,
+    // which a busy bank slows by 16 cycles for each expired entry ahead,
+    // then the packet timeout and the way to the router
+    function automatic longint aged_bound(longint offered, int timeout, bit busy);
+        return offered + skew_max + 48 + longint'(timeout) * TICK_CYCLES + TICK_CYCLES + (busy ? 128 * 16 : 128) + 16
+               + longint'(packet_timeout_value) + 40;
+    endfunction
+
+    function automatic longint aged_deadline(update_t entries [$], int timeout, bit busy);
+        longint latest;
+        latest = 0;
+        foreach (entries[i]) begin
+            if (aged_bound(offer_cycle_of(entries[i]), timeout, busy) > latest) begin
+                latest = aged_bound(offer_cycle_of(entries[i]), timeout, busy);
+            end
+        end
+        return latest;
+    endfunction
+
+    // Hold the record of each entry to its ageing bounds
+    function automatic void check_aged(update_t entries [$], int timeout, bit busy, string what);
+        longint offered;
+        longint arrival;
+        int     late;
+        late = 0;
+        foreach (entries[i]) begin
+            offered = offer_cycle_of(entries[i]);
+            arrival = record_cycle_of(entries[i]);
+            if (arrival < 0) begin
+                late++;
+                fail($sformatf("%s: key %h op %0d not flushed %0d cycles after its insertion, bound %0d",
+                               what, entries[i].key, entries[i].op, cycle - offered,
+                               aged_bound(offered, timeout, busy) - offered));
+            end else if (arrival < offered + longint'(timeout) * TICK_CYCLES
+                         || arrival > aged_bound(offered, timeout, busy)) begin
+                late++;
+                fail($sformatf("%s: key %h op %0d flushed %0d cycles after its insertion, expected %0d to %0d",
+                               what, entries[i].key, entries[i].op, arrival - offered, timeout * TICK_CYCLES,
+                               aged_bound(offered, timeout, busy) - offered));
+            end
+        end
+        note($sformatf("%s: %0d of %0d entries flushed within the bounds", what, entries.size() - late, entries.size()));
+    endfunction
+
+    // Ages near the top of the 8-bit stamp. Entries of idle banks age out
+    // at TABLE_TIMEOUT 254, entries of a bank that is busy in every cycle
+    // at 250, and a window whose oldest entry is past 256 ticks overflows
+    // with ageing off. The three parts overlap in table time to keep the
+    // run short, and the old entry stays younger than the timeout while
+    // ageing is on.
+    task automatic test_ageing();
+        localparam int IDLE_TIMEOUT = 254;
+        localparam int BUSY_TIMEOUT = 250;
+        localparam int BUSY_START = 16;
+        localparam int OLD_START = 62;
+        localparam int FILL_START = OLD_START + 201;
+        localparam int OLD_AGE = 262;
+        update_t     idle_entries [$];
+        update_t     busy_entries [$];
+        update_t     window [5];
+        update_t     hot;
+        logic [31:0] accepted [2];
+        logic [31:0] dropped [2];
+        longint      start;
+        longint      deadline;
+        longint      hot_offered;
+        int          busy_bank;
+        int          window_bank;
+        int          fingerprint;
+        int          evicted;
+        watchdog_cycles = cycle + 32000;
+        power_on();
+        tick_origin = core_release_cycle + 4;
+        lookup_latency = skew_max + 14;
+        bring_up('0);
+        reg_write(REG_TABLE_TIMEOUT, 32'(IDLE_TIMEOUT));
+        reg_write(REG_PACKET_TIMEOUT, 32'd1);
+        write_ctrl(CTRL_AGE_EN);
+        record_logging = 1'b1;
+        record_log.delete();
+        sender.offer_logging = 1'b1;
+        sender.offer_log.delete();
+
+        // Keys in disjoint windows, the idle banks apart from the busy one
+        busy_bank = random_below(BANKS);
+        window_bank = (busy_bank + 1) % BANKS;
+        for (int i = 0; i < 16; i++) begin
+            idle_entries.push_back(placed_update((busy_bank + 1 + i % 3) % BANKS, 4 * (i / 3), random_below(256),
+                                                 2'(random_below(4)), random_below(16)));
+        end
+        for (int i = 0; i < 31; i++) begin
+            busy_entries.push_back(placed_update(busy_bank, 4 * i, random_below(256), 2'(random_below(4)), random_below(16)));
+        end
+        hot = placed_update(busy_bank, 124, random_below(256), OP_ADD, random_below(16));
+        hot.operand = 64'd1;
+        fingerprint = random_below(256);
+        for (int i = 0; i < 5; i++) begin
+            window[i] = placed_update(window_bank, 80, (fingerprint + 50 * i) % 256, 2'(random_below(4)), random_below(16));
+        end
+
+        // Insert the idle-bank entries, the busy-bank entries and the old entry
+        start = (table_time() / TICK_CYCLES + 2) * TICK_CYCLES;
+        note($sformatf("ageing near the stamp wrap, busy bank %0d", busy_bank));
+        wait_table_time(start + 28);
+        foreach (idle_entries[i]) begin
+            offer(idle_entries[i]);
+            offer_idle(5);
+        end
+        wait_table_time(start + BUSY_START * TICK_CYCLES + 20);
+        foreach (busy_entries[i]) begin
+            offer(busy_entries[i]);
+        end
+        wait_table_time(start + OLD_START * TICK_CYCLES + 28);
+        offer(window[0]);
+        wait_offered();
+
+        // Idle banks at TABLE_TIMEOUT 254
+        deadline = aged_deadline(idle_entries, IDLE_TIMEOUT, 1'b0);
+        while (cycle < deadline) begin
+            @(posedge core_clk);
+        end
+        check_aged(idle_entries, IDLE_TIMEOUT, 1'b0, "idle banks at TABLE_TIMEOUT 254");
+
+        // Fill the old entry's window, then load the busy bank in every
+        // cycle from just before its entries expire at TABLE_TIMEOUT 250
+        reg_write(REG_TABLE_TIMEOUT, 32'(BUSY_TIMEOUT));
+        wait_table_time(start + FILL_START * TICK_CYCLES + 28);
+        for (int i = 1; i < 4; i++) begin
+            offer(window[i]);
+        end
+        wait_offered();
+        reg_read(REG_UPDATES_ACCEPTED, accepted[0]);
+        reg_read(REG_UPDATES_DROPPED, dropped[0]);
+        deadline = aged_deadline(busy_entries, BUSY_TIMEOUT, 1'b1);
+        wait_table_time(start + (BUSY_START + BUSY_TIMEOUT + 1) * TICK_CYCLES - 40);
+        hot_offered = sender.offered_updates;
+        repeat (int'(deadline - cycle)) begin
+            offer(hot, 1'b0);
+        end
+        wait_offered();
+        hot_offered = sender.offered_updates - hot_offered;
+        check_aged(busy_entries, BUSY_TIMEOUT, 1'b1, "busy bank at TABLE_TIMEOUT 250");
+
+        // Account the hot key from the counters, which count its drops
+        reg_read(REG_UPDATES_ACCEPTED, accepted[1]);
+        reg_read(REG_UPDATES_DROPPED, dropped[1]);
+        check(accepted[1] - accepted[0] + dropped[1] - dropped[0] == hot_offered,
+              $sformatf("busy bank: %0d accepted and %0d dropped of %0d updates", accepted[1] - accepted[0],
+                        dropped[1] - dropped[0], hot_offered));
+        for (int i = 0; i < int'(accepted[1] - accepted[0]); i++) begin
+            expected_table.accept(hot);
+        end
+        expected_drops += dropped[1] - dropped[0];
+
+        // Overflow the window with ageing off
+        write_ctrl('0);
+        wait_table_time(start + (OLD_START + OLD_AGE) * TICK_CYCLES + 28);
+        record_log.delete();
+        offer(window[4]);
+        wait_offered(200);
+        if (record_log.size() != 1) begin
+            fail($sformatf("full window: %0d records after an update that must evict one entry", record_log.size()));
+        end else begin
+            evicted = -1;
+            for (int i = 0; i < 4; i++) begin
+                if (record_log[0].key == window[i].key && record_log[0].op == window[i].op) begin
+                    evicted = i;
+                end
+            end
+            if (evicted < 0) begin
+                fail($sformatf("full window: record of key %h op %0d, which was never in the window",
+                               record_log[0].key, record_log[0].op));
+            end else if (evicted > 0) begin
+                fail($sformatf("full window evicted key %h op %0d, %0d ticks old, and kept key %h op %0d, %0d ticks old",
+                               record_log[0].key, record_log[0].op, OLD_START + OLD_AGE - FILL_START,
+                               window[0].key, window[0].op, OLD_AGE));
+            end else begin
+                check(record_log[0].value == window[0].operand,
+                      $sformatf("full window evicted the oldest entry with value %h, expected %h",
+                                record_log[0].value, window[0].operand));
+            end
+        end
+        note("ageing near the stamp wrap done");
+
+        record_logging = 1'b0;
+        sender.offer_logging = 1'b0;
+        drain();
+        check_accounting(1'b1, 0);
+    endtask
