@@ -31,6 +31,23 @@ module rua_bank_dir (
     logic [127:0][7:0] fp;
     logic [127:0][8:0] stamp;
     logic [127:0]      old;
+    logic              mark;
+    logic [6:0]        mark_slot;
+
+    // Register the scrubber's mark, to keep the scan read off the mark flops
+    // A write to the slot in the cycle that the mark lands still clears it,
+    // and an earlier write is seen by the scan read that made the mark.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            mark <= 1'b0;
+        end else begin
+            mark <= scan_mark;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        mark_slot <= scan_slot;
+    end
 
     // Write one entry. Each slot has its own clock gate, because enable
     // multiplexers on all 2,304 directory flops would double their area.
@@ -71,7 +88,7 @@ module rua_bank_dir (
             always_ff @(posedge clk) begin
                 if (rst || selected) begin
                     slot_old <= 1'b0;
-                end else if (scan_mark && (scan_slot == 7'(row * 4 + column))) begin
+                end else if (mark && (mark_slot == 7'(row * 4 + column))) begin
                     slot_old <= 1'b1;
                 end
             end

@@ -7,11 +7,13 @@
     localparam int FLUSH_CYCLES = 1000;
     localparam int FLUSH_DESCRIPTORS = 32;
     localparam int FLUSH_MARGIN_CYCLES = 50;
+    localparam int FLUSH_WORKLOAD_CYCLES = 2000;
     localparam int FLUSH_ABORT_CYCLES = 20000;
 
     longint core_release_cycle = 0;
     longint expected_drops = 0;
     int     flush_count = 0;
+    longint flush_last_cycles = 0;
 
     // Hold all three resets from time zero, then release the lanes, the
     // core and the register port in turn
@@ -191,6 +193,7 @@
         // Hold the shortest duration to the bound
         shortest = busy_request - write_ack;
         longest = access_ack_cycle - write_request;
+        flush_last_cycles = shortest;
         if (traffic) begin
             packets = int'(packets_seen - flush_packets_before) + 1 + FLUSH_DESCRIPTORS;
         end else begin

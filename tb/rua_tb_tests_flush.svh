@@ -121,6 +121,9 @@
 
         for (int flush = 0; flush < FLUSHES; flush++) begin
             flush_and_wait(1'b1, 1'b1);
+            check(flush_last_cycles <= FLUSH_WORKLOAD_CYCLES,
+                  $sformatf("flush %0d of %0d under the workload: FLUSH_BUSY still set %0d cycles after the write, %0d stated",
+                            flush + 1, FLUSHES, flush_last_cycles, FLUSH_WORKLOAD_CYCLES));
             reg_read(REG_UPDATES_DROPPED, dropped[1]);
             check(dropped[1] == dropped[0],
                   $sformatf("flush %0d of %0d under the workload: UPDATES_DROPPED rose from %0d to %0d", flush + 1, FLUSHES,
