@@ -336,6 +336,21 @@ lanetest  9e4f103   flow tests of ec71126   \-        \-        \-      \-      
 flowtest  65ca077   make flow-tests in a    \-        \-        \-      \-        \-   9 of 9 pass: long case lane 1 fails at
 -1                  clean clone                                                        107.0 ps late (91.2 early), sta units 19 of
                                                                                        19; 38 s (runs/flow_units.rst)
+mend-0    9e4f103   the four new tests on   \-        \-        \-      \-        \-   4 of 4 fail: 6 of 6 alignments, 21 and 19
+                    the RTL of release 1.2                                             drops, 9 entries left, 9 and 6 entries late
+                                                                                       (runs/interface_mends.rst)
+pace-0    9e4f103*  scratch workload        \-        \-        \-      \-        \-   four flushes in 16,000 updates, seeds 1 to
+                                                                                       4: 45 to 55 drops a run, 1,050 to 1,550
+                                                                                       cycles a flush
+pace-5    b7662ff*  scratch workload        \-        \-        \-      \-        \-   as pace-0 on the mend: 0 drops, 1,150 to
+                                                                                       1,550 cycles; pace-1 to pace-4 in the record
+cd-1      b7662ff   lock, design, bench,    \-        \-        \-      \-        \-   12 of 12 runs on the old tests; mutants pass,
+                    coverage, mutants                                                  survivors 11, 19, 98, 100, 110
+mend-1    6df96c2   twelve runs with the    \-        \-        \-      \-        \-   12 of 12 pass; workload flushes 1,250 to
+                    four tests                                                         1,450 cycles, 0 dropped
+trial-1   b7662ff   tree stage (stopped)    +0.2      \-        +9.3    \-        \-   placement 23,409 um2, 66%; tree repair held
+                                                                                       at -16.0 ps on the old-mark flops; lane
+                                                                                       stages HB1xp67 and BUFx2
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
@@ -372,3 +387,4 @@ Short report excerpts of the runs are in ``runs/excerpts/``.
 - `Flush time bound <flush_bound.rst>`_
 - `Lane clock to capture flop <lane_clock.rst>`_
 - `Time units in the flow scripts <flow_units.rst>`_
+- `Interface mends after release 1.2 <interface_mends.rst>`_

@@ -176,9 +176,23 @@ rising-edge capture flops lose about as much hold into them, which the tree
 stage's hold repair then covers, and the half-cycle path from the
 falling-edge flops gains it.
 
-``flow/cts.tcl`` is not changed. The change moves every lane's capture flops
-and the hold repair around them, and only a full run of the flow can check
-the port skew, the resample hold and the shift hold at the lane pins.
+b7662ff puts both changes into ``flow/cts.tcl``: the measured midway delays
+with HB1xp67, and a window top of 90 ps late, taken as 90 / 1.08 = 83.3 ps
+midway. In trial-1 (b7662ff, placement estimates in the tree stage) the stage
+chose one HB1xp67 for lanes 0 and 3 and one BUFx2 for lanes 1 and 2, and put
+the capture flops at 61.7 to 75.6 ps midway, inside windows of 43.3 to 61.8
+ps up to 83.3 ps:
+
+::
+
+    lane 0 after the stages: capture flops 74.6 .. 75.6 ps (mean 75.2), lane mean 111.8 ps, window 61.8 .. 83.3 ps
+    lane 1 after the stages: capture flops 67.2 .. 69.6 ps (mean 68.4), lane mean 107.2 ps, window 57.3 .. 83.3 ps
+    lane 2 after the stages: capture flops 61.7 .. 65.0 ps (mean 63.4), lane mean 98.3 ps, window 48.3 .. 83.3 ps
+    lane 3 after the stages: capture flops 67.5 .. 69.0 ps (mean 68.2), lane mean 93.2 ps, window 43.3 .. 83.3 ps
+
+The port skew, the resample hold and the shift hold at the lane pins, and
+the late arrival on the routed and extracted layout, are judged only by a
+full run of the flow.
 
 Not checked
 -----------

@@ -1,0 +1,169 @@
+Interface mends after release 1.2
+=================================
+
+Release 1.2 passed sign-off, but four rules of the interface specification
+failed at legal input, and two flow scripts measured less than they stated.
+This record covers the RTL side: the four defects, the bench tests that show
+them, and the runs that chose the mends. The lane report and the repair
+stage's setup mark are in `Lane clock to capture flop <lane_clock.rst>`_ and
+`Time units in the flow scripts <flow_units.rst>`_.
+
+Each test below sits inside an existing bench run, because the bench allows
+twelve runs. mend-0 ran the tests on the RTL of release 1.2 (9e4f103,
+the same RTL as ca97b26) and mend-1 on the mended RTL (6df96c2).
+
+========  ==========================  ======  ===============================================  ======
+Run       Test                        Defect  mend-0, RTL of release 1.2                       mend-1
+========  ==========================  ======  ===============================================  ======
+lanes     ``test_align_traffic``      1       6 of 6 alignments fail: 3 sequence errors        pass
+                                              with no lock, 3 locks that lose the 40
+                                              updates sent after them
+flush     ``test_flush_workload``     2       21 and 19 updates dropped in the two flushes     pass
+flush     ``test_flush_congested``    3       9 entries left when FLUSH_BUSY clears            pass
+combine   ``test_ageing``             4       9 of 16 idle-bank entries and 6 of 31            pass
+                                              busy-bank entries miss their bound; a
+                                              61-tick entry is evicted before a 262-tick one
+========  ==========================  ======  ===============================================  ======
+
+The runs keep their seeds (lanes 9, flush 7, combine 5). mend-0 also ran each test on other seeds (lanes 1 to 12, flush 1 to 5,
+combine 1 to 8) with the same failures.
+
+Marker search on an update's payload
+------------------------------------
+
+During the search a lane took any word with the marker payload as a marker.
+An update whose key, on lane 0, 1 or 2, equals the marker payload and that is
+still in flight when the search starts was held as lane 0's marker, and the
+real markers of the other lanes came within the 8-cycle window. With an even
+offset the sequence bits agreed, so the block locked with lane 0 out of step
+and built every later update from lane words of different link cycles.
+
+::
+
+    ERROR: cycle 22241: alignment 1 in traffic: of the 40 updates sent after the lock, 40 have no record and 0 a record of another value
+
+A lane now takes a marker only after 16 idle words in a row read since the
+search started or restarted. Lane 3 of a valid update has bit 16 set, so it
+is never idle. Four held markers lie within 7 cycles at the aligner, and the
+lanes' read delays differ by at most 6 cycles, so the markers of one lock are
+at most 13 link cycles apart at the sender. A marker on another lane from an
+earlier link cycle would fall among lane 3's 16 idle words, where every lane
+is idle, and one from a later cycle would have lane 3's marker among its own
+16 idle words. The four markers of a lock therefore come from one link cycle.
+After a restart every lane reads at least 32 - 14 = 18 words before the next
+marker at the shortest period, so the count never keeps a search from locking
+on the following marker. The first marker of a pattern that starts after the
+write has fewer than 16 idle words ahead of it and is passed over; the lanes
+lock on the second, as in the six alignments of the test.
+
+Flushes under the workload
+--------------------------
+
+Each bank flushed in any idle lookup cycle with at most one of its victim
+entries in use, or in any cycle after 15 cycles of waiting. Under the
+workload the four banks then flushed up to about one entry per cycle on top
+of one eviction per cycle, the rows and the send queue filled behind the
+router port, evictions waited in L and the bank queues overflowed.
+
+The pace runs chose the pacing. Each is a scratch bench test, not
+committed: the budget workload (one new key per cycle over 16 nodes, ageing
+on, 12 credits) for 16,000 updates, with a flush after 3,000 updates and
+three more 200 to 1,500 cycles apart, on seeds 1 to 4. The bench polls
+``STATUS`` about every 200 cycles, so a flush time is a range.
+
+======  ============================================  =========  ==============  ============
+Run     Rule for a flush                              Drops per  Flush, cycles   Port busy
+                                                      run                        in flush
+======  ============================================  =========  ==============  ============
+pace-0  release 1.2 (idle cycle and one victim entry  45 to 55   1,050 to 1,550  0.88 to 0.94
+        in use, or 15 cycles of waiting)
+pace-1  also fewer than 2 closed packets waiting      1 to 3     1,450 to 2,150  0.91
+pace-2  fewer than 4 packets, at most 2 victim        0          1,350 to 1,650  0.92 to 0.93
+        records, half the victim entries, waits
+        counted with room
+pace-3  as pace-2 with 6 packets and 4 records        0          1,150 to 1,550  0.94 to 0.95
+pace-4  as pace-2 with 8 packets and 3 records        0 to 1     1,250 to 1,550  0.93 to 0.95
+pace-5  pace-3 only while a table evicted in the      0          1,150 to 1,550  0.94 to 0.95
+        last 32 cycles (b7662ff)
+======  ============================================  =========  ==============  ============
+
+pace-5 is the mend. While the tables evict, a flush waits until at most
+four records wait in the victim FIFOs and fewer than six closed packets wait
+for the port. Idle-cycle flushes keep half the victim entries for evictions,
+and the forced turn counts only the cycles in which the packer had room.
+Without evictions the packer never holds a flush back, so the flush runs
+exactly as before where the interface's bounds were derived (the idle and
+one-record cases of the packer and flush runs).
+
+The interface stated its bound of 1,000 cycles, or 7 x (packets - 32) + 50,
+for any flush with idle lookup cycles, and so under the workload too. The
+bench's check of that bound, which counts the packets from the records
+waiting at the write, gave 1,086 to 1,338 cycles in pace-0, where the
+flushes took 1,050 to 1,550. The bound did not hold under the workload
+before the mend either. With the port busy for the whole flush, the time is
+about 7 x (packets - unsent) cycles, so the bound needs at least 25 of the
+flush's packets still unsent when it completes. With eight-record packets of
+six rows the 128 rows hold the 16 packets that the flush closes and only a
+few more, so no pacing reaches it while the tables evict. The interface now
+gives the bound for flushes while the tables do not evict, and 2,000 cycles
+under the workload, against 1,150 to 1,550 measured. ``test_flush_workload``
+checks both the 2,000 cycles and a bound of 7 x (packets + 1) + 50 from the
+packets seen at the port.
+
+Updates accepted before a flush
+-------------------------------
+
+A flush command ran one pass of 128 examinations from the write and completed
+when the pass ended. Updates accepted before the write that still waited in a
+bank queue, the hold register or L (for a victim entry) were inserted after
+the pass had passed their slots, and stayed in the table.
+
+::
+
+    ERROR: cycle 28111: 9 entries left in the tables once FLUSH_BUSY cleared: INSERTS 516, EVICTIONS 73, FLUSHES 434
+
+Dispatch now tags each accepted update with a flush epoch bit that turns at
+every flush command, and a bank starts its pass only once no update of the
+old epoch is in its queue head, hold register, L or P. Each of them has then
+claimed its slot in L and cannot be sent back by a replay, and the pass takes
+the ones in M and W with the pending data.
+
+Ages that come round
+--------------------
+
+Ages were ``tick - stamp`` modulo 256. An entry counted as expired only while
+its wrapped age lay between ``TABLE_TIMEOUT`` + 1 and 255, which the scrubber
+misses above a timeout of about 221, and an entry older than 255 ticks looked
+young to the eviction choice.
+
+::
+
+    ERROR: cycle 32007: idle banks at TABLE_TIMEOUT 254: key 03acb5cd54 op 0 not flushed 16604 cycles after its insertion, bound 16556
+    ERROR: cycle 36300: full window evicted key 00698239cd op 3, 61 ticks old, and kept key 027895500f op 0, 262 ticks old
+
+Stamps are now 9 bits (``now[14:6]``), and each slot has an old mark of its
+own that the scrubber sets when it passes a slot whose stamp is 256 or more
+ticks behind. An age stops at 256 in the expiry test and in the eviction
+choice. The scan pointer passes every slot within 32 ticks while the router
+port returns credits, well inside the 256 ticks before a 9-bit age would come
+round. trial-1 showed the mark as one path with the scan read and the slot
+decodes (-16.0 ps after the tree), so 63c585d registers the mark for one
+cycle. A write to the slot in the cycle that the mark lands clears it.
+
+Mutants
+-------
+
+cd-1 ran ``signoff run --only lock,design,bench,coverage,mutants`` on b7662ff
+with the bench of release 1.2. Both mutant bars passed. Among its survivors
+were two in the new logic: an inverted flush epoch in one bank (100), and a
+row select bit of the old marks' window read (19).
+
+Not checked
+-----------
+
+The pace runs are scratch tests, and the workload flush figures in the
+committed bench come from ``test_flush_workload`` on seed 7 alone (two
+flushes). The alignment test covers an update carrying the marker payload on
+one lane; updates that carry it on two or three lanes at once were not run.
+``test_flush_congested`` covers credits held by the router, not credits that
+return 20 to 60 cycles late.

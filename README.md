@@ -29,15 +29,27 @@ verdict lines are in
 Its figures are within 0.1 ps of release 1.1's, which reused release 1.0's
 stages through extraction. Release 1.0 (13299ce) missed setup by 15.5 ps on
 the key register file reads into dispatch; releases 1.1 and 1.2 close that
-with useful skew in the repair stage. The RTL is frozen at 54391bf. The lane
-clock figure of own-8 is the early arrival at the capture flops. The late
-one, which the own checks now hold to 100 ps, has not been measured on this
-layout ([runs/lane_clock.rst](runs/lane_clock.rst)).
+with useful skew in the repair stage. The lane clock figure of own-8 is the
+early arrival at the capture flops. The late one, which the own checks now
+hold to 100 ps, has not been measured on this layout
+([runs/lane_clock.rst](runs/lane_clock.rst)).
+
+**Main is ahead of release 1.2 and not signed off.** From b7662ff the RTL
+mends four interface defects of release 1.2: a lock on an update's lane
+payload, drops when a flush runs under the workload, a flush that completes
+while updates accepted before it still wait, and ages that come round at 256
+ticks ([runs/interface_mends.rst](runs/interface_mends.rst)). The bench has a
+test for each, which fails on the RTL of release 1.2 and passes on main
+(mend-0, mend-1). The lane report now takes the late clock
+arrival, the repair stage reads its setup mark in ps, and the lane delay
+stage uses measured delays. The layout of main has reached the stage given
+in the trial row below; the release figures in the table are those of
+ca97b26 and its RTL.
 
 ## Targets
 
-Every figure names its run and commit. All but the band and CI rows come
-from release 1.2: one `make signoff SIGNOFF_ARGS=--record` in a clean clone
+Every figure names its run and commit. All but the band, CI, bench-mend and
+trial rows come from release 1.2, which predates the mends: one `make signoff SIGNOFF_ARGS=--record` in a clean clone
 of ca97b26 from an empty build folder, with the lock compared. Run names are
 those of [runs/README.rst](runs/README.rst); the record of the release, with
 the figures of release 1.1 and signoff-K beside its own, is
@@ -52,6 +64,9 @@ the figures of release 1.1 and signoff-K beside its own, is
 | Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-O | ca97b26 | met |
 | Egress, workload run | at most 880 flits per kupdate | 876 | signoff-O | ca97b26 | met |
 | Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 24 of 24 items | signoff-O | ca97b26 | met |
+| Interface defects of release 1.2, one bench test each | fail on release 1.2, pass on main | 4 of 4 fail on the RTL of release 1.2; 4 of 4 pass, with the twelve runs | mend-0, mend-1 | 9e4f103, 6df96c2 | met on RTL |
+| Flush under the workload | no drop; 2,000 cycles | 0 dropped in two flushes of 1,250 to 1,450 cycles | mend-1 | 6df96c2 | met on RTL |
+| Layout of main | SIGNOFF PASS | trial-1 reached the tree stage: placement +0.2 ps, 23,409 um2 (66%); the tree left -16.0 ps on the new age marks, mended in 63c585d | trial-1 | b7662ff | open |
 | Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 19 of 20 (survivors 11 and 108) | signoff-O | ca97b26 | met |
 | Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff-O | ca97b26 | met |
 | Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-O | ca97b26 | met |
@@ -106,10 +121,12 @@ the figures of release 1.1 and signoff-K beside its own, is
    arrival at the capture flops to 100 ps. The late arrival, which it now
    checks, was not measured on the release layout and is estimated at about
    92 to 103 ps, so lanes 0 and 1 may miss. The lane delay stage in
-   `flow/cts.tcl` takes HB2xp67 at 26 ps where it adds 43.6 ps ahead of the
-   branch buffer, and the top of its window is a late arrival of about
-   103 ps. A corrected table with a late top of 90 ps is worked out in
-   [runs/lane_clock.rst](runs/lane_clock.rst) and is not in the flow.
+   `flow/cts.tcl` took HB2xp67 at 26 ps where it adds 43.6 ps ahead of the
+   branch buffer, and the top of its window was a late arrival of about
+   103 ps. From b7662ff the stage takes the measured delays and a late top
+   of 90 ps; on trial-1's placement it put the capture flops at 61.7 to
+   75.6 ps midway, and the late arrival on a routed layout is not yet
+   measured ([runs/lane_clock.rst](runs/lane_clock.rst)).
 8. The view check compares the Liberty models with flat timing from the
    same OpenSTA, so it is not independent of it.
 9. The routing stage's late wire derate does not reach nets that the repair
@@ -121,6 +138,19 @@ the figures of release 1.1 and signoff-K beside its own, is
     and 1.2, so its useful skew took only failing endpoints. 65ca077 passes
     the mark in ps, and the mended stage has not run on a routed database
     ([runs/flow_units.rst](runs/flow_units.rst)).
+11. **Layout of main**: the mended RTL has no signed-off layout. trial-1
+    stopped in the tree stage on the old-mark path, mended in 63c585d, and
+    a release run of main with the lock compared is still to be made.
+12. The interface's flush bound of 1,000 cycles, or 7 x (packets - 32) + 50,
+    now holds for flushes while the tables do not evict. Under the workload
+    it held neither before nor after the mends, because it needs 25 of the
+    flush's packets still unsent at completion, which the 128 rows do not
+    allow with eight-record packets. The interface states 2,000 cycles
+    there, against 1,150 to 1,550 measured (runs/interface_mends.rst).
+13. An age mark needs the scrubber to pass its slot within 256 ticks. The
+    scan pointer stops while a flush waits, so a router port that holds its
+    credits for more than about 16,000 cycles while a flush waits can still
+    let a 9-bit age come round.
 
 The story of each class before and after is in [runs/release_1.2.rst](runs/release_1.2.rst),
 [runs/release_1.1.rst](runs/release_1.1.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
