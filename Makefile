@@ -66,7 +66,7 @@ flow-tests:
 # wait for it, so .ci/run starts the targets with make -j3. Placement comes
 # first to start synthesis at once, and each tool keeps its pinned thread
 # count.
-ci: place-global check-design xcheck stamp-test check-place early check-floorplan
+ci: place-global check-design xcheck stamp-test flow-tests check-place early check-floorplan
 
 test: ci
 

@@ -348,6 +348,8 @@ cd-1      b7662ff   lock, design, bench,    \-        \-        \-      \-      
                     coverage, mutants                                                  survivors 11, 19, 98, 100, 110
 mend-1    6df96c2   twelve runs with the    \-        \-        \-      \-        \-   12 of 12 pass; workload flushes 1,250 to
                     four tests                                                         1,450 cycles, 0 dropped
+cd-2      63c585d   lock, design, bench,    \-        \-        \-      \-        \-   20 of 20 bench items with the four tests;
+                    coverage, mutants                                                  mutants pass, survivors as cd-1
 trial-1   b7662ff   tree stage (stopped)    +0.2      \-        +9.3    \-        \-   placement 23,409 um2, 66%; tree repair held
                                                                                        at -16.0 ps on the old-mark flops; lane
                                                                                        stages HB1xp67 and BUFx2

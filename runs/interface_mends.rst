@@ -154,9 +154,14 @@ Mutants
 -------
 
 cd-1 ran ``signoff run --only lock,design,bench,coverage,mutants`` on b7662ff
-with the bench of release 1.2. Both mutant bars passed. Among its survivors
-were two in the new logic: an inverted flush epoch in one bank (100), and a
-row select bit of the old marks' window read (19).
+with the bench of release 1.2, and cd-2 on 63c585d with the four new tests.
+Both passed every item, with lines and branches covered as before. Both left
+the same five survivors, two of them in the new logic: an inverted flush
+epoch in bank 1 (100), and a row select bit of the old marks' window read in
+bank 2 (19). ``test_flush_congested`` does not catch 100, because the updates
+waiting in L take the free victim entries before the pass does, and 9-bit
+stamps decide ``test_ageing``'s window without the marks, so 19 needs an
+entry older than 511 ticks or a tie among entries of 256 ticks or more.
 
 Not checked
 -----------

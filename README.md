@@ -48,7 +48,7 @@ ca97b26 and its RTL.
 
 ## Targets
 
-Every figure names its run and commit. All but the band, CI, bench-mend and
+Every figure names its run and commit. All but the band, CI, mend and
 trial rows come from release 1.2, which predates the mends: one `make signoff SIGNOFF_ARGS=--record` in a clean clone
 of ca97b26 from an empty build folder, with the lock compared. Run names are
 those of [runs/README.rst](runs/README.rst); the record of the release, with
@@ -165,7 +165,8 @@ platform, KLayout, and rumur for the protocol models.
 CI (`.ci/run`) installs `iverilog`, `perl`, `python3` and `make` from apt where
 they are missing, then runs the test command on a clean clone:
 `make -j3 --output-sync=line test`, which runs the lock, design, bench, coverage and
-mutant checks of `signoff`, the four-state reset check, the flow through
+mutant checks of `signoff`, the four-state reset check, the flow tests on
+small cases (`make flow-tests`), the flow through
 global placement and legalization (`make place-global`, without the
 placer's timing-driven rounds or timing repair), the placed-design and
 floorplan checks and `signoff --early` on that database.
