@@ -175,10 +175,8 @@ and performs the access in one cycle (``acc_valid``). ``rua_regs`` drives
 stores it in a hold register and raises its acknowledge flop. The ``cfg_clk``
 side synchronizes the acknowledge and captures the hold register into
 ``cfg_rdata`` on the first edge that sees it, and raises ``cfg_ack`` on the
-next edge. When ``cfg_req`` falls, the core half drops its acknowledge. The bench
-measured five ``cfg_clk`` cycles from a request to ``cfg_ack`` (more while the
-core is in reset), and four from the fall of ``cfg_req`` to the fall of
-``cfg_ack``.
+next edge. When ``cfg_req`` falls, the core half drops its acknowledge. The
+interface's *Register port* section gives the time that an access takes.
 
 Counters and control registers
 ------------------------------
