@@ -92,14 +92,24 @@ module rua_bank #(
         end
     end
 
-    // Age in ticks, held at 256 once it reaches 256
+    // Age in ticks, as its low eight bits and a flag for 256 or more
     // The 9-bit stamp would come round after 512 ticks. The scrubber marks
     // an entry old when it passes it with an age of 256 or more, which it
-    // does at least once every 32 ticks, so an age never comes round.
+    // does at least once every 32 ticks, so an age never comes round. The
+    // flag and the low bits are compared apart, to keep a multiplexer off
+    // the lookup loop.
     function automatic logic [8:0] age_of(input entry_t entry, input logic [8:0] now_tick);
         logic [8:0] age;
         age = now_tick - entry.stamp;
-        return (entry.old | age[8]) ? 9'd256 : age;
+        return {entry.old | age[8], age[7:0]};
+    endfunction
+
+    // Compare two ages, all ages of 256 or more being equal
+    function automatic logic older(input logic [8:0] age, input logic [8:0] other, input logic or_equal);
+        if (age[8] | other[8]) begin
+            return age[8] & (~other[8] | or_equal);
+        end
+        return or_equal ? (age[7:0] >= other[7:0]) : (age[7:0] > other[7:0]);
     endfunction
 
     // Insertion time of the updates in M and W
@@ -300,9 +310,9 @@ module rua_bank #(
             oldest[position] = 1'b1;
             for (int other = 0; other < 4; other++) begin
                 if (other < position) begin
-                    oldest[position] &= probe_age[position] > probe_age[other];
+                    oldest[position] &= older(probe_age[position], probe_age[other], 1'b0);
                 end else if (other > position) begin
-                    oldest[position] &= probe_age[position] >= probe_age[other];
+                    oldest[position] &= older(probe_age[position], probe_age[other], 1'b1);
                 end
             end
         end
