@@ -180,6 +180,7 @@ module rua_tb;
                                  test_flush();
                                  test_flush_workload();
                                  test_flush_congested();
+                                 test_flush_held_eviction();
                              end
             "packets":       test_packets();
             "lanes":         begin

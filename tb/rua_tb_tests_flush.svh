@@ -150,17 +150,51 @@
         check_accounting(1'b0, 0);
     endtask
 
+    // Write CTRL.FLUSH with the credits withheld, and return them some
+    // cycles after the request
+    task automatic flush_then_credits(int delay);
+        fork
+            flush_command();
+            begin
+                @(posedge cfg_req);
+                wait_cycles(delay);
+                credit_hold = 1'b0;
+            end
+        join
+    endtask
+
+    // Tables empty once FLUSH_BUSY has cleared, when no update arrived
+    // during the flush
+    task automatic check_tables_empty(string what);
+        logic [31:0] inserts;
+        logic [31:0] evictions;
+        logic [31:0] flushes;
+        reg_read(REG_INSERTS, inserts);
+        reg_read(REG_EVICTIONS, evictions);
+        reg_read(REG_FLUSHES, flushes);
+        check(inserts == evictions + flushes,
+              $sformatf("%s: %0d entries left in the tables once FLUSH_BUSY cleared: INSERTS %0d, EVICTIONS %0d, FLUSHES %0d",
+                        what, int'(inserts - evictions - flushes), inserts, evictions, flushes));
+    endtask
+
+    // Drain the port; every accepted update must then be in a record
+    task automatic check_flush_records(logic [31:0] dropped, string what);
+        int unsigned lost;
+        int unsigned mismatches;
+        wait_router_quiet();
+        mismatches = expected_table.compare_once(10, lost);
+        check(mismatches == 0, $sformatf("%s: %0d keys with wrong records after the flush", what, mismatches));
+        check(lost == dropped,
+              $sformatf("%s: %0d accepted updates have no record after the flush: %0d offered updates undelivered, UPDATES_DROPPED %0d",
+                        what, int'(lost - dropped), lost, dropped));
+    endtask
+
     // Flush of a congested port. Updates wait in the bank queues behind
     // evictions when the write comes, and each one that was accepted must
     // leave in a record of the flush or of an eviction.
     task automatic test_flush_congested();
         localparam int UPDATES = 1500;
-        logic [31:0] inserts;
-        logic [31:0] evictions;
-        logic [31:0] flushes;
         logic [31:0] dropped;
-        int unsigned lost;
-        int unsigned mismatches;
         int          nodes;
         int          release_delay;
         watchdog_cycles = cycle + 40000;
@@ -182,33 +216,105 @@
         note($sformatf("%0d updates dropped with the credits held", dropped));
 
         // Flush, with the credits returned some cycles after the request
-        fork
-            flush_command();
-            begin
-                @(posedge cfg_req);
-                wait_cycles(release_delay);
-                credit_hold = 1'b0;
-            end
-        join
+        flush_then_credits(release_delay);
         flush_complete(1'b0);
-        reg_read(REG_INSERTS, inserts);
-        reg_read(REG_EVICTIONS, evictions);
-        reg_read(REG_FLUSHES, flushes);
-        check(inserts == evictions + flushes,
-              $sformatf("%0d entries left in the tables once FLUSH_BUSY cleared: INSERTS %0d, EVICTIONS %0d, FLUSHES %0d",
-                        int'(inserts - evictions - flushes), inserts, evictions, flushes));
-
-        // Drain the port; every accepted update must be in a record
-        wait_router_quiet();
-        mismatches = expected_table.compare_once(10, lost);
-        check(mismatches == 0, $sformatf("%0d keys with wrong records after the flush of a congested port", mismatches));
-        check(lost == dropped,
-              $sformatf("%0d accepted updates have no record after the flush: %0d offered updates undelivered, UPDATES_DROPPED %0d",
-                        int'(lost - dropped), lost, dropped));
+        check_tables_empty("congested port");
+        check_flush_records(dropped, "congested port");
 
         expected_drops = dropped;
         drain();
         check_accounting(1'b0, 0);
+    endtask
+
+    // Flush while every bank holds an eviction. The credits are withheld,
+    // so the packer fills its descriptors with one-record packets, each
+    // victim FIFO fills, and an evicting update waits in L with updates for
+    // the empty slots below its window queued behind it. A pass that
+    // started at the write would cross those slots before the updates reach
+    // them, and each update accepted before the write must still be flushed.
+    task automatic test_flush_held_eviction();
+        localparam int EVICTING = 19;
+        localparam int BELOW = 3;
+        localparam int ROUNDS = 2;
+        localparam int CREDIT_DELAY_CYCLES = 300;
+        update_t     update;
+        update_t     below [ROUNDS][BANKS];
+        update_t     offered [ROUNDS][BANKS][$];
+        logic [31:0] dropped;
+        int          home [ROUNDS][BANKS];
+        int          fingerprint [BANKS];
+        int          node;
+        int          lost;
+        watchdog_cycles = cycle + 20000;
+        power_on();
+        bring_up('0);
+        node = 0;
+
+        // The scan position at the write is not known, and a pass that
+        // starts inside a window overtakes nothing, so the case runs twice
+        for (int round = 0; round < ROUNDS; round++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                home[round][bank] = random_below(SLOTS);
+                fingerprint[bank] = random_below(256);
+            end
+            note($sformatf("flush behind held evictions, round %0d, windows at slots %0d %0d %0d %0d",
+                           round + 1, home[round][0], home[round][1], home[round][2], home[round][3]));
+            credit_hold = 1'b1;
+            credit_allowance = 0;
+
+            // Fill each window, evict through it, then queue updates for the
+            // slots below it. The twelve credits send one packet, so the
+            // packer takes 33 records, about eight from each bank, and each
+            // victim FIFO takes eight more. The seventeenth or eighteenth
+            // evicting update is then held in L, the rest of the nineteen and
+            // the first update below the window wait in the queue, and the
+            // later ones are dropped. Each key has a node of its own.
+            for (int i = 0; i < WINDOW + EVICTING + BELOW; i++) begin
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    fingerprint[bank] = (fingerprint[bank] + 7) % 256;
+                    if (i < WINDOW + EVICTING) begin
+                        update = placed_update(bank, home[round][bank], fingerprint[bank], 2'(random_below(4)), node);
+                    end else begin
+                        update = placed_update(bank, home[round][bank] + SLOTS - (i - WINDOW - EVICTING + 1),
+                                               fingerprint[bank], 2'(random_below(4)), node);
+                    end
+                    if (i == WINDOW + EVICTING) begin
+                        below[round][bank] = update;
+                    end
+                    offered[round][bank].push_back(update);
+                    offer(update);
+                    node++;
+                end
+            end
+            wait_offered(100);
+            reg_read(REG_UPDATES_DROPPED, dropped);
+            note($sformatf("%0d updates dropped so far behind the held evictions", dropped));
+
+            // Flush, and return the credits once a pass could have gone round
+            flush_then_credits(CREDIT_DELAY_CYCLES);
+            flush_complete(1'b0);
+            check_tables_empty($sformatf("held evictions, round %0d", round + 1));
+            check_flush_records(dropped, $sformatf("held evictions, round %0d", round + 1));
+        end
+        expected_drops = dropped;
+        drain();
+        check_accounting(1'b0, 0);
+
+        // Each bank held an eviction
+        // Its queue overflowed, and the update for the slot below its window
+        // was accepted.
+        for (int round = 0; round < ROUNDS; round++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                lost = 0;
+                foreach (offered[round][bank][i]) begin
+                    lost += int'(expected_table.records_of(offered[round][bank][i].key, offered[round][bank][i].op) == 0);
+                end
+                check(lost > 0, $sformatf("round %0d, bank %0d: no update dropped, so no eviction was held", round + 1, bank));
+                check(expected_table.records_of(below[round][bank].key, below[round][bank].op) == 1,
+                      $sformatf("round %0d, bank %0d: update for slot %0d dropped, so nothing waited behind the held eviction",
+                                round + 1, bank, (home[round][bank] + SLOTS - 1) % SLOTS));
+            end
+        end
     endtask
 
     // Wait for a number of packets, or the whole time when none may come

@@ -281,12 +281,60 @@
         note($sformatf("%s: %0d of %0d entries flushed within the bounds", what, entries.size() - late, entries.size()));
     endfunction
 
+    function automatic int record_index_of(update_t update);
+        foreach (record_log[i]) begin
+            if (record_log[i].key == update.key && record_log[i].op == update.op) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Probe position of the window entry that has a record, or -1
+    function automatic int evicted_position(update_t entries [$]);
+        int position;
+        position = -1;
+        foreach (entries[i]) begin
+            if (record_index_of(entries[i]) >= 0) begin
+                position = i;
+            end
+        end
+        return position;
+    endfunction
+
+    // True when a row, its complement and every row one bit away from
+    // either are clear of the kept rows
+    function automatic bit mark_rows_clear(int row, int kept [$]);
+        int rows [$];
+        for (int side = 0; side < 2; side++) begin
+            rows.push_back(row ^ (31 * side));
+            for (int flip = 0; flip < 5; flip++) begin
+                rows.push_back(row ^ (31 * side) ^ (1 << flip));
+            end
+        end
+        foreach (rows[i]) begin
+            foreach (kept[j]) begin
+                if (rows[i] == kept[j]) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
+
     // Ages near the top of the 8-bit stamp. Entries of idle banks age out
     // at TABLE_TIMEOUT 254, entries of a bank that is busy in every cycle
     // at 250, and a window whose oldest entry is past 256 ticks overflows
     // with ageing off. The three parts overlap in table time to keep the
     // run short, and the old entry stays younger than the timeout while
     // ageing is on.
+    //
+    // Each bank also gets two young windows, in a row and in its
+    // complement, and old entries in columns 1 to 3 of every row one bit
+    // away from either. The old entries are marked before the young windows
+    // overflow. A young window's home slot was filled first, so it is
+    // evicted, unless an old mark read from the wrong row makes another of
+    // its entries 256 ticks old.
     task automatic test_ageing();
         localparam int IDLE_TIMEOUT = 254;
         localparam int BUSY_TIMEOUT = 250;
@@ -294,9 +342,14 @@
         localparam int OLD_START = 62;
         localparam int FILL_START = OLD_START + 201;
         localparam int OLD_AGE = 262;
+        localparam int WINDOW_HOME = 80;
+        localparam int HOT_HOME = 124;
         update_t     idle_entries [$];
         update_t     busy_entries [$];
         update_t     window [5];
+        update_t     young [$];
+        update_t     marked [$];
+        update_t     entries [$];
         update_t     hot;
         logic [31:0] accepted [2];
         logic [31:0] dropped [2];
@@ -307,6 +360,9 @@
         int          window_bank;
         int          fingerprint;
         int          evicted;
+        int          young_row [BANKS];
+        int          clear_rows [$];
+        int          row;
         watchdog_cycles = cycle + 32000;
         power_on();
         tick_origin = core_release_cycle + 4;
@@ -330,14 +386,43 @@
         for (int i = 0; i < 31; i++) begin
             busy_entries.push_back(placed_update(busy_bank, 4 * i, random_below(256), 2'(random_below(4)), random_below(16)));
         end
-        hot = placed_update(busy_bank, 124, random_below(256), OP_ADD, random_below(16));
+        hot = placed_update(busy_bank, HOT_HOME, random_below(256), OP_ADD, random_below(16));
         hot.operand = 64'd1;
         fingerprint = random_below(256);
         for (int i = 0; i < 5; i++) begin
-            window[i] = placed_update(window_bank, 80, (fingerprint + 50 * i) % 256, 2'(random_below(4)), random_below(16));
+            window[i] = placed_update(window_bank, WINDOW_HOME, (fingerprint + 50 * i) % 256, 2'(random_below(4)),
+                                      random_below(16));
         end
 
-        // Insert the idle-bank entries, the busy-bank entries and the old entry
+        // Young windows of four entries and a newcomer, window w of bank
+        // w % 4, and the old entries beside them
+        for (int candidate = 0; candidate < SLOTS / WINDOW; candidate++) begin
+            if (mark_rows_clear(candidate, {WINDOW_HOME / WINDOW, HOT_HOME / WINDOW})) begin
+                clear_rows.push_back(candidate);
+            end
+        end
+        for (int bank = 0; bank < BANKS; bank++) begin
+            young_row[bank] = clear_rows[random_below(clear_rows.size())];
+        end
+        for (int side = 0; side < 2; side++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                for (int i = 0; i <= WINDOW; i++) begin
+                    young.push_back(window_update(bank, WINDOW * (young_row[bank] ^ (31 * side))));
+                end
+            end
+        end
+        for (int flip = 0; flip < 5; flip++) begin
+            for (int side = 0; side < 2; side++) begin
+                for (int column = 1; column < WINDOW; column++) begin
+                    for (int bank = 0; bank < BANKS; bank++) begin
+                        row = young_row[bank] ^ (31 * side) ^ (1 << flip);
+                        marked.push_back(window_update(bank, WINDOW * row + column));
+                    end
+                end
+            end
+        end
+
+        // Insert the idle-bank entries, the busy-bank entries and the old entries
         start = (table_time() / TICK_CYCLES + 2) * TICK_CYCLES;
         note($sformatf("ageing near the stamp wrap, busy bank %0d", busy_bank));
         wait_table_time(start + 28);
@@ -351,6 +436,9 @@
         end
         wait_table_time(start + OLD_START * TICK_CYCLES + 28);
         offer(window[0]);
+        foreach (marked[i]) begin
+            offer(marked[i]);
+        end
         wait_offered();
 
         // Idle banks at TABLE_TIMEOUT 254
@@ -391,32 +479,57 @@
         end
         expected_drops += dropped[1] - dropped[0];
 
-        // Overflow the window with ageing off
+        // Fill the young windows with ageing off, then overflow every window
+        // once the old entries are past 256 ticks
         write_ctrl('0);
+        note($sformatf("young windows in rows %0d %0d %0d %0d and their complements, beside %0d old entries",
+                       young_row[0], young_row[1], young_row[2], young_row[3], marked.size()));
+        for (int i = 0; i < WINDOW; i++) begin
+            for (int w = 0; w < 2 * BANKS; w++) begin
+                offer(young[(WINDOW + 1) * w + i]);
+            end
+        end
+        wait_offered();
         wait_table_time(start + (OLD_START + OLD_AGE) * TICK_CYCLES + 28);
         record_log.delete();
         offer(window[4]);
+        for (int w = 0; w < 2 * BANKS; w++) begin
+            offer(young[(WINDOW + 1) * w + WINDOW]);
+        end
         wait_offered(200);
-        if (record_log.size() != 1) begin
-            fail($sformatf("full window: %0d records after an update that must evict one entry", record_log.size()));
+        check(record_log.size() == 1 + 2 * BANKS,
+              $sformatf("full windows: %0d records after %0d updates that must each evict one entry", record_log.size(),
+                        1 + 2 * BANKS));
+
+        // The window past 256 ticks
+        entries = {window[0], window[1], window[2], window[3]};
+        evicted = evicted_position(entries);
+        if (evicted < 0) begin
+            fail("full window: none of its entries evicted");
+        end else if (evicted > 0) begin
+            fail($sformatf("full window evicted key %h op %0d, %0d ticks old, and kept key %h op %0d, %0d ticks old",
+                           window[evicted].key, window[evicted].op, OLD_START + OLD_AGE - FILL_START,
+                           window[0].key, window[0].op, OLD_AGE));
         end else begin
-            evicted = -1;
-            for (int i = 0; i < 4; i++) begin
-                if (record_log[0].key == window[i].key && record_log[0].op == window[i].op) begin
-                    evicted = i;
-                end
-            end
+            check(record_log[record_index_of(window[0])].value == window[0].operand,
+                  $sformatf("full window evicted the oldest entry with value %h, expected %h",
+                            record_log[record_index_of(window[0])].value, window[0].operand));
+        end
+
+        // The young windows beside old entries
+        for (int w = 0; w < 2 * BANKS; w++) begin
+            entries = young[(WINDOW + 1) * w : (WINDOW + 1) * w + WINDOW - 1];
+            row = young_row[w % BANKS] ^ (31 * (w / BANKS));
+            evicted = evicted_position(entries);
             if (evicted < 0) begin
-                fail($sformatf("full window: record of key %h op %0d, which was never in the window",
-                               record_log[0].key, record_log[0].op));
+                fail($sformatf("bank %0d, young window at slot %0d: none of its entries evicted", w % BANKS, WINDOW * row));
             end else if (evicted > 0) begin
-                fail($sformatf("full window evicted key %h op %0d, %0d ticks old, and kept key %h op %0d, %0d ticks old",
-                               record_log[0].key, record_log[0].op, OLD_START + OLD_AGE - FILL_START,
-                               window[0].key, window[0].op, OLD_AGE));
+                fail($sformatf("bank %0d, young window at slot %0d beside old entries: evicted position %0d, expected the home slot",
+                               w % BANKS, WINDOW * row, evicted));
             end else begin
-                check(record_log[0].value == window[0].operand,
-                      $sformatf("full window evicted the oldest entry with value %h, expected %h",
-                                record_log[0].value, window[0].operand));
+                check(record_log[record_index_of(entries[0])].value == entries[0].operand,
+                      $sformatf("bank %0d, young window at slot %0d: evicted value %h, expected %h", w % BANKS, WINDOW * row,
+                                record_log[record_index_of(entries[0])].value, entries[0].operand));
             end
         end
         note("ageing near the stamp wrap done");
