@@ -353,6 +353,13 @@ cd-2      63c585d   lock, design, bench,    \-        \-        \-      \-      
 trial-1   b7662ff   tree stage (stopped)    +0.2      \-        +9.3    \-        \-   placement 23,409 um2, 66%; tree repair held
                                                                                        at -16.0 ps on the old-mark flops; lane
                                                                                        stages HB1xp67 and BUFx2
+cts-old   ca97b26   floorplan to clock      -0.9      \-        -0.5    \-        \-   core 273.5 to 338.7 ps, skew 65.2 ps, 23,376
+                    tree on this machine                                               um2: release 1.2's cts-10 exactly
+trial-2   63c585d   global route (detailed  -35.4     -190.0    +10.0   0         \-   tree: core 279.1 to 372.7 ps, skew 93.6 ps,
+                    route under way)                                                   pin slew 86.9 ps, -21.6 ps; 24,507 um2,
+                                                                                       69%; 1,187,372 um of global wire
+cts-11    63c585d*  clock tree on           -6.9      \-        +7.8    \-        \-   runs/bands/cts-taps.patch: core 268.8 to
+                    trial-2's placement                                                347.7 ps, skew 78.9 ps, pin slew 66.2 ps
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

@@ -150,6 +150,40 @@ round. trial-1 showed the mark as one path with the scan read and the slot
 decodes (-16.0 ps after the tree), so 63c585d registers the mark for one
 cycle. A write to the slot in the cycle that the mark lands clears it.
 
+Layout of the mended RTL
+------------------------
+
+trial-1 and trial-2 ran the flow's stages (``make final``) in a clean clone of
+their commits. cts-old ran release 1.2's commit through the tree stage on this
+machine, and gave release 1.2's cts-10 to the tenth of a picosecond, so the
+tools are those of the release. cts-11 ran the tree stage of 63c585d with
+``runs/bands/cts-taps.patch`` on trial-2's placement. Figures are at SS on
+placement parasitics, the clock pin slew at SS.
+
+=======  ========  =============  ==============  ====  ========  =============  ==========
+Run      Commit    Stage          Core clock, SS  Skew  Pin slew  Setup / hold   Area
+=======  ========  =============  ==============  ====  ========  =============  ==========
+cts-old  ca97b26   tree           273.5 to 338.7  65.2  53.1      -0.9 / -0.5    23,376 um2
+trial-1  b7662ff   tree, stopped  \-              \-    \-        -16.0 / \-     \-
+trial-2  63c585d   tree           279.1 to 372.7  93.6  86.9      -21.6 / +8.3   24,507 um2
+trial-2  63c585d   global route   \-              \-    \-        -35.4 / +10.0  \-
+cts-11   63c585d*  tree           268.8 to 347.7  78.9  66.2      -6.9 / +7.8    24,477 um2
+=======  ========  =============  ==============  ====  ========  =============  ==========
+
+trial-2 placed at 0.0 ps of setup and +9.9 ps of hold with 23,238 um2 (65%; release
+1.2: 22,252 um2, 62%), from 20,238 um2 synthesized (release 1.2: 20,100). The
+tree stage is where the design now falls short. The latest sinks are the
+victim FIFO entries of banks 1 and 2 in the packer, behind their large clock
+gates (372 ps), and the tree misses the 80 ps skew and 350 ps insertion
+limits. The worst setup path runs from a bank's lookup register through the
+oldest choice to the key macro's read address, where the saturated age
+added a multiplexer ahead of the compare; 3519dd6 compares the age flag and
+the low bits apart. The lane delay stage put the capture flops of all four
+lanes inside their windows (runs/lane_clock.rst). Global routing had no
+overflow with 1,187,372 um of wire (route-7: 1,115,670 um). cts-11's tap
+buffers for the large gates took 15 ps off the skew and 20 ps off the pin
+slew, but leave 1.1 ps to the skew limit.
+
 Mutants
 -------
 
