@@ -360,6 +360,9 @@ trial-2   63c585d   global route (detailed  -35.4     -190.0    +10.0   0       
                                                                                        69%; 1,187,372 um of global wire
 cts-11    63c585d*  clock tree on           -6.9      \-        +7.8    \-        \-   runs/bands/cts-taps.patch: core 268.8 to
                     trial-2's placement                                                347.7 ps, skew 78.9 ps, pin slew 66.2 ps
+mut-1     9a9f844*  mutants                 \-        \-        \-      \-        \-   29 of 30, 18 of 20; 100 and 19 caught by the
+                                                                                       held-eviction and old-mark tests; survivors
+                                                                                       11, 98, 110
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

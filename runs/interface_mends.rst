@@ -197,6 +197,26 @@ waiting in L take the free victim entries before the pass does, and 9-bit
 stamps decide ``test_ageing``'s window without the marks, so 19 needs an
 entry older than 511 ticks or a tie among entries of 256 ticks or more.
 
+9a9f844 adds a test for each. ``test_flush_held_eviction`` (flush run) holds
+the router's credits with every record for a node of its own, so the packer
+fills its 32 descriptors, each bank's victim FIFO fills and an eviction waits
+in L with an insert behind it into the empty slot below its full window; the
+flush runs twice, with the credits back 300 cycles after the write. The
+ageing test adds two young windows per bank beside 120 entries of more than
+256 ticks in columns 1 to 3, and each young window must evict its home slot.
+mut-1 ran ``signoff run --only mutants`` on that bench (RTL of 63c585d):
+both mutants caught, 29 of 30 over all modules and 18 of 20 in control logic,
+survivors 11, 98 and 110.
+
+::
+
+    ERROR: cycle 30991: held evictions, round 1: 4 entries left in the tables once FLUSH_BUSY cleared: INSERTS 97, EVICTIONS 75, FLUSHES 18
+    ERROR: cycle 36308: bank 2, young window at slot 100 beside old entries: evicted position 1, expected the home slot
+
+The held-eviction test misses mutant 100 when the pass starts inside the full
+window (about 4 chances in 128 a round), and the old-mark test leaves
+column 0 of the mark read and entries older than 512 ticks untested.
+
 Not checked
 -----------
 
