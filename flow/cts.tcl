@@ -128,9 +128,11 @@ source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
 # levels, so its registers were clocked about 100 ps after the free-running
 # ones (cts-2: 113 ps of skew, hold misses of 81 ps). Each such gate's clock
 # pin moves up the core tree to the buffer whose arrival takes that lateness
-# off. A buffer beside the gate drives its clock pin, since the long wire from
-# the tree gave the pin a slew of 115 ps at SS. Leaf buffers left without
-# loads are removed.
+# off. A BUFx12 beside that tree buffer drives the long wire to a BUFx4
+# beside the gate, which drives the gate's clock pin. The long wire on the
+# tree net made every other branch of that buffer late, and on the gate's
+# clock pin it gave a slew of 115 ps at SS. Leaf buffers left without loads
+# are removed.
 proc pin_key {pin} {
     return [string map {\\ {}} [get_full_name $pin]]
 }
@@ -197,8 +199,9 @@ set free_mean [expr {[tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
 puts [format "free-running core registers: %d, mean arrival %.1f ps" [llength $free_times] [expr {1e12 * $free_mean}]]
 
 set moved 0
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set hoist_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set hoist_delay 20e-12
+set hoist_delay 40e-12
 foreach {gate sinks} $large_gates {
     set times {}
     foreach sink $sinks {
@@ -232,12 +235,19 @@ foreach {gate sinks} $large_gates {
     }
     set old [$clock_pin getNet]
     if {$best ne $old} {
+        set tap [odb::dbInst_create $block $tap_master clktap_${moved}]
+        set tap_net [odb::dbNet_create $block clktap_${moved}_net]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $best
+        [$tap findITerm Y] connect $tap_net
+        $tap setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
+        $tap setPlacementStatus PLACED
         set name clkhoist_${moved}
         set buffer [odb::dbInst_create $block $hoist_master $name]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         $clock_pin disconnect
-        [$buffer findITerm A] connect $best
+        [$buffer findITerm A] connect $tap_net
         [$buffer findITerm Y] connect $net
         $clock_pin connect $net
         $buffer setLocation {*}[$gate getLocation]
@@ -250,6 +260,122 @@ foreach {gate sinks} $large_gates {
 puts "$moved of [expr {[llength $large_gates] / 2}] large gates moved up the core tree"
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+
+# Correct the large gates from their registers' arrival
+# The hoist buffers and their wire take more than the 40 ps allowed above,
+# and the tree's levels lie 20 to 55 ps apart. With the unit regions the
+# packer's gated registers stayed 24 ps late on average (94 ps of core skew,
+# bands-4), and so did the victim FIFO entries of the mended design on the
+# free placement (93.6 ps, trial-2; 78.9 ps with this step, cts-11). Each gate whose registers are still over 10 ps late takes its
+# clock from the latest tree buffer early enough, with delay buffers for the
+# rest, and each gate over 10 ps early gets delay buffers.
+proc core_latencies {} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        dict set found [pin_key $pin] [dict get $corners slow]
+    }
+    return $found
+}
+
+proc gate_lateness {gate sinks latencies free_mean} {
+    set times {}
+    foreach sink $sinks {
+        if {[dict exists $latencies $sink]} {
+            lappend times [dict get $latencies $sink]
+        }
+    }
+    if {![llength $times]} {
+        return 0.0
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $free_mean}]
+}
+
+set core_latency [core_latencies]
+set free_times {}
+dict for {pin time} $core_latency {
+    if {![dict exists $behind_gate $pin]} {
+        lappend free_times $time
+    }
+}
+set free_mean [expr {[tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
+set gate_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set gate_stage_delay 22e-12
+set retaken 0
+set delayed 0
+foreach {gate sinks} $large_gates {
+    set late [gate_lateness $gate $sinks $core_latency $free_mean]
+    if {abs($late) < 10e-12} {
+        continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set stages [expr {int(round(-$late / $gate_stage_delay))}]
+    set hoist [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {$late > 0 && [string match clkhoist_* [$hoist getName]]} {
+        set tap [[[[$hoist findITerm A] getNet] getFirstOutput] getInst]
+        set input [$tap findITerm A]
+        set old [$input getNet]
+        set required [expr {[arrival_at [[[$old getFirstOutput] getInst] getName]/Y] - $late}]
+        set net $old
+        set chosen ""
+        while {1} {
+            set driver [[[$net getFirstOutput] getInst] findITerm A]
+            set net [$driver getNet]
+            set tree_driver [$net getFirstOutput]
+            if {$tree_driver eq "NULL" || ![string match clkbuf_* [[$tree_driver getInst] getName]]} {
+                break
+            }
+            set arrival [arrival_at [[$tree_driver getInst] getName]/Y]
+            if {$arrival <= $required} {
+                set chosen $net
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            puts [format "%s: %.1f ps late, no earlier tree buffer" [$gate getName] [expr {1e12 * $late}]]
+            continue
+        }
+        $input disconnect
+        $input connect $chosen
+        $tap setLocation {*}[[[$chosen getFirstOutput] getInst] getLocation]
+        remove_unloaded $old
+        set stages [expr {int(round(($required - $arrival) / $gate_stage_delay))}]
+        incr retaken
+        puts [format "%s: %.1f ps late, clock taken from %s with %d delay buffers" \
+            [$gate getName] [expr {1e12 * $late}] [$chosen getName] $stages]
+    } elseif {$late < 0} {
+        puts [format "%s: %.1f ps early, %d delay buffers" [$gate getName] [expr {-1e12 * $late}] $stages]
+    } else {
+        continue
+    }
+    set box [$gate getBBox]
+    for {set index 0} {$index < $stages} {incr index} {
+        set name clkdelay_large_$delayed
+        set buffer [odb::dbInst_create $block $gate_delay_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set feed [$clock_pin getNet]
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $clock_pin connect $net
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr delayed
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/constraints/rua_func.sdc
+set core_latency [core_latencies]
+set worst_late 0.0
+set worst_early 0.0
+foreach {gate sinks} $large_gates {
+    set late [gate_lateness $gate $sinks $core_latency $free_mean]
+    set worst_late [expr {max($worst_late, $late)}]
+    set worst_early [expr {min($worst_early, $late)}]
+}
+puts [format "%d large gates take an earlier tree buffer, %d delay buffers; gated registers from %.1f ps early to %.1f ps late" \
+    $retaken $delayed [expr {-1e12 * $worst_early}] [expr {1e12 * $worst_late}]]
 
 # Give each lane's capture flops a branch of their own
 # The lane tree balances the 32 capture flops with the lane's other 557 flops,
