@@ -219,7 +219,9 @@ reports the gated registers from 13.6 ps early to 39.0 ps late, before the
 later steps of the stage. The code of bands-7 is kept as
 ``runs/bands/cts-taps.patch``, and the regions, with CI's placement without
 the timing-driven rounds, as ``runs/bands/regions.patch``, both against
-704f38a. Neither is in the flow.
+704f38a. The tap change is in the flow from ca79c0e, where the mended RTL
+needed it on the free placement (runs/interface_mends.rst); the regions are
+not.
 
 The regions raised the scan hold delay cells at the clock tree stage from 437
 to 636 (bands-7) and 876 (bands-4), and the design area after the tree from

@@ -99,9 +99,9 @@ the figures of release 1.1 and signoff-K beside its own, is
    flow's clock tree reads 93.6 ps of core skew, the routed layout reads
    -46.6 ps of setup once extracted, and the repair stage stopped at
    DRT-1231 (bands-4). A change to the large gates' clock taps brings the
-   skew to 62.0 ps (bands-7, -29.0 ps at global route). The regions and the
-   tree change are kept in runs/bands/ and are not in the flow
-   (runs/bands.rst).
+   skew to 62.0 ps (bands-7, -29.0 ps at global route); it is in the flow
+   from ca79c0e. The regions are kept in runs/bands/ and are not in the
+   flow (runs/bands.rst).
 2. Hold at FF is +1.96 ps in releases 1.1 and 1.2, on the scan step into a
    dispatch head register that the repair stage clocks later; that is
    0.29 ps thinner than signoff-K and 1.5 ps thinner than release 1.0. The repair stage judged
