@@ -6,14 +6,12 @@ const
   KEYS: 3;
   MODULUS: 2;
   QUEUE_DEPTH: 1;
-  -- Idle-cycle flushes leave EVICT_SPARE entries to evictions, as the RTL does
-  -- with eight. Three entries are the fewest at which this differs from any
-  -- free entry.
-  VICTIM_DEPTH: 3;
-  EVICT_SPARE: VICTIM_DEPTH - 2;
+  -- Idle-cycle flushes leave half the victim entries to evictions, as the RTL
+  -- does with eight
+  VICTIM_DEPTH: 2;
+  EVICT_SPARE: VICTIM_DEPTH / 2;
   RETURN_DEPTH: 3;
-  FORCE_WAIT: 3;
-  WAIT_LIMIT: 6;
+  FORCE_WAIT: 2;
 
 type
   Slot: 0..SLOTS-1;
@@ -27,11 +25,19 @@ type
   Access: enum { Hit, Follow, Insert, Evict };
   Source: enum { None, FromReturn, FromQueue, FromScrubber };
 
+  -- An older update was accepted before the last flush write, and an older
+  -- word holds one
+  Request: record
+    key: Key;
+    older: boolean;
+  end;
+
   -- One operation in a stage register. The word fields hold the slot's key
   -- and value as read with the pending-data rule, and after M the result.
   Op: record
     kind: Kind;
     key: Key;
+    older: boolean;
     access: Access;
     slot: Slot;
     position: Position;
@@ -40,12 +46,14 @@ type
     owner: Key;
     wordKey: Key;
     wordValue: Value;
+    wordOlder: boolean;
     victimKey: Key;
     victimValue: Value;
   end;
 
   Returned: record
     key: Key;
+    older: boolean;
     mask: Mask;
   end;
 
@@ -53,18 +61,18 @@ type
     valid: boolean;
     owner: Key;
     expired: boolean;
-    marked: boolean;
   end;
 
   Word: record
     key: Key;
     value: Value;
+    older: boolean;
   end;
 
 var
   directory: array [Slot] of Entry;
   table: array [Slot] of Word;
-  queue: array [0..QUEUE_DEPTH-1] of Key;
+  queue: array [0..QUEUE_DEPTH-1] of Request;
   queueCount: 0..QUEUE_DEPTH;
   returns: array [0..RETURN_DEPTH-1] of Returned;
   returnCount: 0..RETURN_DEPTH;
@@ -74,7 +82,8 @@ var
   victimCount: 0..VICTIM_DEPTH;
   reserved: 0..VICTIM_DEPTH;
   scrubSlot: Slot;
-  scrubWait: 0..WAIT_LIMIT;
+  scrubWait: 0..FORCE_WAIT;
+  waiting: boolean;
   flushing: boolean;
   walked: 0..SLOTS;
   balance: array [Key] of Value;
@@ -103,24 +112,95 @@ begin
   return (Home(k) + p) % SLOTS;
 end;
 
-function Targets(o: Op; s: Slot): boolean;
+-- Stage registers are passed by reference, so that the verifier does not copy
+-- a whole record at every call
+function Targets(var o: Op; s: Slot): boolean;
 begin
   return o.kind != Empty & o.slot = s;
 end;
 
-function Writes(o: Op; s: Slot): boolean;
+function Writes(var o: Op; s: Slot): boolean;
 begin
   return o.kind = Update & o.slot = s;
 end;
 
-function Reads(o: Op): boolean;
+function Reads(var o: Op): boolean;
 begin
   return o.kind = Flush | (o.kind = Update & o.access != Insert);
 end;
 
-function Removes(o: Op): boolean;
+function Removes(var o: Op): boolean;
 begin
   return o.kind = Flush | (o.kind = Update & o.access = Evict);
+end;
+
+function Merges(var o: Op): boolean;
+begin
+  return o.kind = Update & (o.access = Hit | o.access = Follow);
+end;
+
+function Claims(var o: Op; s: Slot): boolean;
+begin
+  return o.kind = Update & (o.access = Insert | o.access = Evict) & o.slot = s;
+end;
+
+-- Whether a valid slot's word holds an older update. The word under an insert
+-- in flight belongs to the entry that the slot held before, which a flush or
+-- the eviction takes with the pending data.
+function OlderEntry(s: Slot): boolean;
+begin
+  return directory[s].valid & !Claims(probe, s) & !Claims(merge, s) & !Claims(write, s) &
+    !isundefined(table[s].key) & table[s].older;
+end;
+
+-- Whether W writes an older update into an entry that keeps it
+function OlderWrite(): boolean;
+begin
+  return write.kind = Update & write.wordOlder & directory[write.slot].valid &
+    !Claims(probe, write.slot) & !Claims(merge, write.slot);
+end;
+
+-- Whether an older update can still claim a slot: in the queue, returning to
+-- L, or in P
+function OlderWaiting(): boolean;
+begin
+  return (exists i: 0..QUEUE_DEPTH-1 do i < queueCount & queue[i].older end) |
+    (exists i: 0..RETURN_DEPTH-1 do i < returnCount & returns[i].older end) |
+    (probe.kind = Update & probe.older);
+end;
+
+-- The older flag of an update goes as far as M, and W holds that of its result
+procedure SetOlder(var o: Op; older: boolean);
+begin
+  if !isundefined(o.older) then
+    o.older := older;
+  endif;
+  if !isundefined(o.wordOlder) then
+    o.wordOlder := older;
+  endif;
+end;
+
+-- Mark or clear every update and word in the bank as older than the flush
+procedure SetAllOlder(older: boolean);
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queueCount then
+      queue[i].older := older;
+    endif;
+  end;
+  for i: 0..RETURN_DEPTH-1 do
+    if i < returnCount then
+      returns[i].older := older;
+    endif;
+  end;
+  SetOlder(probe, older);
+  SetOlder(merge, older);
+  SetOlder(write, older);
+  for s: Slot do
+    if !isundefined(table[s].key) then
+      table[s].older := older;
+    endif;
+  end;
 end;
 
 procedure ClearOp(var o: Op);
@@ -150,10 +230,11 @@ begin
   endif;
 end;
 
-procedure PushReturn(k: Key; m: Mask);
+procedure PushReturn(k: Key; older: boolean; m: Mask);
 begin
   assert returnCount < RETURN_DEPTH "return queue overflow";
   returns[returnCount].key := k;
+  returns[returnCount].older := older;
   returns[returnCount].mask := m;
   returnCount := returnCount + 1;
 end;
@@ -174,23 +255,28 @@ begin
   if flushing then
     walked := walked + 1;
     if walked = SLOTS then
-      for s: Slot do
-        assert !(directory[s].valid & directory[s].marked) "flush command left an entry behind";
-      end;
+      assert !OlderWaiting() & !(merge.kind = Update & merge.older)
+        "flush command completes before an older update reaches the table";
+      assert !OlderWrite() & !(exists t: Slot do OlderEntry(t) end)
+        "flush command leaves an older update in the table";
       flushing := false;
       walked := 0;
       cover "flush command walks every slot" true;
+
+      -- Clear the older flags left on free words and flushed data
+      SetAllOlder(false);
     endif;
   endif;
 end;
 
-procedure Cycle(arrival: Arrival; drain: boolean);
+procedure Cycle(arrival: Arrival; drain: boolean; room: boolean);
 var
   lookup: Op;
   source: Source;
   stopped: boolean;
   space: boolean;
   spare: boolean;
+  untargeted: boolean;
   held: boolean;
   found: boolean;
   leader: 0..3;
@@ -200,11 +286,22 @@ var
   word: Key;
   baseKey: Key;
   baseValue: Value;
+  baseOlder: boolean;
   nextProbe: Op;
   nextMerge: Op;
   nextWrite: Op;
   probeMask: Mask;
+  older: boolean;
 begin
+  -- Start the flush pass once no older update can still claim a slot
+  older := waiting & OlderWaiting();
+  cover "flush pass waits for an older update" older;
+  if waiting & !older then
+    waiting := false;
+    flushing := true;
+    walked := 0;
+  endif;
+
   stopped := directory[scrubSlot].valid & (directory[scrubSlot].expired | flushing);
 
   -- Count victim entries in use, reserved or pushed. The packer's take frees
@@ -213,26 +310,32 @@ begin
   space := victimCount + reserved < VICTIM_DEPTH;
   spare := VICTIM_DEPTH - victimCount - reserved > EVICT_SPARE;
 
-  -- Select the lookup source
+  -- Select the lookup source. Every flush also needs the packer's room.
+  untargeted := !Targets(probe, scrubSlot) & !Targets(merge, scrubSlot) & !Targets(write, scrubSlot);
   ClearOp(lookup);
   source := None;
-  if returnCount > 0 then
-    source := FromReturn;
-  elsif stopped & scrubWait >= FORCE_WAIT & space then
+  if stopped & room & scrubWait >= FORCE_WAIT & space then
     source := FromScrubber;
+  elsif returnCount > 0 then
+    source := FromReturn;
   elsif queueCount > 0 then
     source := FromQueue;
-  elsif stopped & spare & !Targets(probe, scrubSlot) & !Targets(merge, scrubSlot) & !Targets(write, scrubSlot) then
+  elsif stopped & room & spare & untargeted then
     source := FromScrubber;
   endif;
-  cover "idle flush waits for a spare victim entry" source = None & stopped & space & !spare & !Targets(probe, scrubSlot) & !Targets(merge, scrubSlot) & !Targets(write, scrubSlot);
+  cover "idle flush waits for a spare victim entry" source = None & stopped & room & space & !spare & untargeted;
+  cover "idle flush waits for the packer's room" source = None & stopped & !room & spare & untargeted;
+  cover "forced turn waits for the packer's room" stopped & !room & scrubWait >= FORCE_WAIT & space;
+  cover "forced turn ahead of a returned update" source = FromScrubber & returnCount > 0;
   if source = FromReturn then
     lookup.kind := Update;
     lookup.key := returns[0].key;
+    lookup.older := returns[0].older;
     lookup.mask := returns[0].mask;
   elsif source = FromQueue then
     lookup.kind := Update;
-    lookup.key := queue[0];
+    lookup.key := queue[0].key;
+    lookup.older := queue[0].older;
     ClearMask(lookup.mask);
   endif;
 
@@ -304,7 +407,6 @@ begin
         directory[lookup.slot].valid := true;
         directory[lookup.slot].owner := lookup.key;
         directory[lookup.slot].expired := false;
-        directory[lookup.slot].marked := false;
       endif;
     endif;
   endif;
@@ -321,7 +423,6 @@ begin
     undefine directory[scrubSlot];
     directory[scrubSlot].valid := false;
     directory[scrubSlot].expired := false;
-    directory[scrubSlot].marked := false;
   endif;
 
   -- Confirm the candidate key in P
@@ -349,10 +450,16 @@ begin
       cover "merge takes the W stage" true;
       baseKey := write.key;
       baseValue := write.wordValue;
+      baseOlder := write.wordOlder;
     else
       assert !isundefined(merge.wordKey) "merge read a stale slot";
       baseKey := merge.wordKey;
       baseValue := merge.wordValue;
+
+      -- Take the older flag from the table, which holds the word that P read
+      if Merges(merge) then
+        baseOlder := table[merge.slot].older;
+      endif;
     endif;
     if Removes(merge) then
       assert baseKey = merge.owner "victim is not the removed entry";
@@ -364,13 +471,17 @@ begin
     if merge.kind = Update then
       if merge.access = Evict then
         nextWrite.wordValue := 1;
+        nextWrite.wordOlder := merge.older;
       else
         nextWrite.wordValue := (baseValue + 1) % MODULUS;
+        nextWrite.wordOlder := baseOlder | merge.older;
       endif;
     endif;
   elsif merge.kind = Update then
     nextWrite.wordValue := 1;
+    nextWrite.wordOlder := merge.older;
   endif;
+  undefine nextWrite.older;
   if nextWrite.kind = Update then
     nextWrite.wordKey := nextWrite.key;
   endif;
@@ -399,6 +510,7 @@ begin
   if write.kind = Update then
     table[write.slot].key := write.key;
     table[write.slot].value := write.wordValue;
+    table[write.slot].older := write.wordOlder;
   endif;
   if Removes(write) then
     balance[write.victimKey] := (balance[write.victimKey] + MODULUS - write.victimValue) % MODULUS;
@@ -442,9 +554,9 @@ begin
 
   -- Send a mismatched candidate and its follower back to L
   if replay then
-    PushReturn(probe.key, probeMask);
+    PushReturn(probe.key, probe.older, probeMask);
     if rewind then
-      PushReturn(lookup.key, lookup.mask);
+      PushReturn(lookup.key, lookup.older, lookup.mask);
     endif;
     cover "two updates waiting to return" returnCount = 2;
   endif;
@@ -456,7 +568,8 @@ begin
   -- Accept an update from dispatch
   cover "update dropped on a full queue" arrival < KEYS & queueCount = QUEUE_DEPTH;
   if arrival < KEYS & queueCount < QUEUE_DEPTH then
-    queue[queueCount] := arrival;
+    queue[queueCount].key := arrival;
+    queue[queueCount].older := false;
     queueCount := queueCount + 1;
     balance[arrival] := (balance[arrival] + 1) % MODULUS;
   endif;
@@ -465,9 +578,14 @@ begin
   if source = FromScrubber then
     AdvanceScrubber();
   elsif directory[scrubSlot].valid & (directory[scrubSlot].expired | flushing) then
-    if space then
-      assert scrubWait < WAIT_LIMIT "scrubber starved";
-      scrubWait := scrubWait + 1;
+    -- Count the cycles with the packer's room. Once the count is full, a
+    -- cycle with room and a free victim entry must have flushed.
+    if room then
+      if scrubWait < FORCE_WAIT then
+        scrubWait := scrubWait + 1;
+      else
+        assert !space "scrubber starved";
+      endif;
     endif;
   else
     AdvanceScrubber();
@@ -493,7 +611,6 @@ begin
   for s: Slot do
     directory[s].valid := false;
     directory[s].expired := false;
-    directory[s].marked := false;
   end;
   undefine table;
   undefine queue;
@@ -507,6 +624,7 @@ begin
   reserved := 0;
   scrubSlot := 0;
   scrubWait := 0;
+  waiting := false;
   flushing := false;
   walked := 0;
   for k: Key do
@@ -514,13 +632,36 @@ begin
   end;
 end;
 
+-- Whether the packer's room can change the cycle: a flush can issue or the
+-- scrubber can count a cycle of waiting
+function RoomMatters(): boolean;
+var
+  space: boolean;
+begin
+  space := victimCount + reserved < VICTIM_DEPTH;
+  if waiting then
+    return !OlderWaiting();
+  elsif flushing then
+    return scrubWait < FORCE_WAIT | space;
+  else
+    return directory[scrubSlot].valid & directory[scrubSlot].expired & (scrubWait < FORCE_WAIT | space);
+  endif;
+end;
+
+-- Offer a take only with a victim to take, and a cycle without the packer's
+-- room only where it differs from one with room. While updates wait to
+-- return, the head of a full queue stays and every arrival is dropped, so
+-- only key 0 is offered.
 ruleset arrival: Arrival do
   ruleset drain: boolean do
-    rule "cycle"
-      true
-    ==>
-    begin
-      Cycle(arrival, drain);
+    ruleset room: boolean do
+      rule "cycle"
+        (!drain | victimCount > 0) & (room | RoomMatters()) &
+        (arrival = 0 | queueCount < QUEUE_DEPTH | returnCount = 0)
+      ==>
+      begin
+        Cycle(arrival, drain, room);
+      end;
     end;
   end;
 end;
@@ -528,7 +669,7 @@ end;
 -- Age an entry past the table timeout, one entry at a time
 ruleset s: Slot do
   rule "expire"
-    directory[s].valid & !flushing & !(exists t: Slot do directory[t].expired end)
+    directory[s].valid & !waiting & !flushing & !(exists t: Slot do directory[t].expired end)
   ==>
   begin
     directory[s].expired := true;
@@ -536,14 +677,11 @@ ruleset s: Slot do
 end;
 
 rule "flush command"
-  !flushing & !(exists t: Slot do directory[t].expired end)
+  !waiting & !flushing & !(exists t: Slot do directory[t].expired end)
 ==>
 begin
-  flushing := true;
-  walked := 0;
-  for s: Slot do
-    directory[s].marked := directory[s].valid;
-  end;
+  waiting := true;
+  SetAllOlder(true);
 end;
 
 -- Sum of a key's values held in the table and the queue
@@ -558,7 +696,7 @@ begin
     endif;
   end;
   for i: 0..QUEUE_DEPTH-1 do
-    if i < queueCount & queue[i] = k then
+    if i < queueCount & queue[i].key = k then
       total := (total + 1) % MODULUS;
     endif;
   end;
@@ -585,4 +723,4 @@ invariant "every accepted update is in the table or handed over"
   end;
 
 liveness "bank drains and the flush command completes"
-  probe.kind = Empty & merge.kind = Empty & write.kind = Empty & returnCount = 0 & queueCount = 0 & !flushing;
+  probe.kind = Empty & merge.kind = Empty & write.kind = Empty & returnCount = 0 & queueCount = 0 & !waiting & !flushing;

@@ -25,10 +25,16 @@ type
   Credits: 0..ROUTER_DEPTH;
   FlushState: enum { Idle, Walking, Walked, Done };
 
+  -- An older item holds an update accepted before the last flush write
   Item: record
     key: Key;
     value: Value;
-    marked: boolean;
+    older: boolean;
+  end;
+
+  Request: record
+    key: Key;
+    older: boolean;
   end;
 
   Packet: record
@@ -46,7 +52,7 @@ type
   end;
 
   BankState: record
-    queue: array [0..QUEUE_DEPTH-1] of Key;
+    queue: array [0..QUEUE_DEPTH-1] of Request;
     queueCount: 0..QUEUE_DEPTH;
     valid: boolean;
     entry: Item;
@@ -113,7 +119,7 @@ begin
   total := 0;
   for b: Bank do
     for i: 0..QUEUE_DEPTH-1 do
-      if i < banks[b].queueCount & banks[b].queue[i] = k then
+      if i < banks[b].queueCount & banks[b].queue[i].key = k then
         total := Add(total, 1);
       endif;
     end;
@@ -190,7 +196,7 @@ var
   packet: Packet;
 begin
   r := item;
-  undefine r.marked;
+  undefine r.older;
   n := NodeOf(r.key);
   found := false;
   for i: OpenIndex do
@@ -275,7 +281,8 @@ ruleset k: Key do
   begin
     cover "update during a flush" flushBusy;
     b := BankOf(k);
-    banks[b].queue[banks[b].queueCount] := k;
+    banks[b].queue[banks[b].queueCount].key := k;
+    banks[b].queue[banks[b].queueCount].older := false;
     banks[b].queueCount := banks[b].queueCount + 1;
     left := left - 1;
     if k = 0 then
@@ -288,18 +295,21 @@ end;
 ruleset b: Bank do
   rule "merge or insert"
     banks[b].queueCount > 0 &
-    (!banks[b].valid | banks[b].entry.key = banks[b].queue[0] | banks[b].victimCount < VICTIM_DEPTH)
+    (!banks[b].valid | banks[b].entry.key = banks[b].queue[0].key | banks[b].victimCount < VICTIM_DEPTH)
   ==>
   var
     k: Key;
+    older: boolean;
   begin
-    k := banks[b].queue[0];
+    k := banks[b].queue[0].key;
+    older := banks[b].queue[0].older;
     undefine banks[b].queue;
     banks[b].queueCount := 0;
     if banks[b].valid & banks[b].entry.key = k then
       if k = 0 then
         banks[b].entry.value := Add(banks[b].entry.value, 1);
       endif;
+      banks[b].entry.older := banks[b].entry.older | older;
     else
       if banks[b].valid then
         PushVictim(b, banks[b].entry);
@@ -310,7 +320,7 @@ ruleset b: Bank do
       if k = 0 then
         banks[b].entry.value := 1;
       endif;
-      banks[b].entry.marked := false;
+      banks[b].entry.older := older;
     endif;
   end;
 
@@ -323,8 +333,11 @@ ruleset b: Bank do
     undefine banks[b].entry;
   end;
 
+  -- Walk only once no older update waits in the queue, so that none can
+  -- insert behind the walk
   rule "flush walk"
-    banks[b].flush = Walking & (!banks[b].valid | banks[b].victimCount < VICTIM_DEPTH)
+    banks[b].flush = Walking & !(banks[b].queueCount > 0 & banks[b].queue[0].older) &
+    (!banks[b].valid | banks[b].victimCount < VICTIM_DEPTH)
   ==>
   begin
     if banks[b].valid then
@@ -364,8 +377,13 @@ begin
     assert banks[b].flush = Idle "flush command in a flushing bank";
     banks[b].flush := Walking;
     if banks[b].valid then
-      banks[b].entry.marked := true;
+      banks[b].entry.older := true;
     endif;
+    for i: 0..QUEUE_DEPTH-1 do
+      if i < banks[b].queueCount then
+        banks[b].queue[i].older := true;
+      endif;
+    end;
   end;
 end;
 
@@ -375,9 +393,12 @@ rule "flush close"
 ==>
 begin
   for b: Bank do
-    assert !(banks[b].valid & banks[b].entry.marked) "flush left an entry in a table";
+    assert !(banks[b].valid & banks[b].entry.older) "flush left an entry in a table";
     for i: 0..VICTIM_DEPTH-1 do
-      assert !(i < banks[b].victimCount & banks[b].victims[i].marked) "flush left a victim behind";
+      assert !(i < banks[b].victimCount & banks[b].victims[i].older) "flush left a victim behind";
+    end;
+    for i: 0..QUEUE_DEPTH-1 do
+      assert !(i < banks[b].queueCount & banks[b].queue[i].older) "flush left an older update in a queue";
     end;
     banks[b].flush := Idle;
   end;
@@ -505,6 +526,11 @@ invariant "packets hold records of their own node"
 cover "bank waits on a stopped intake"
   exists b: Bank do
     banks[b].victimCount > 0 & banks[b].queueCount > 0 & !Placeable(NodeOf(banks[b].victims[0].key))
+  end;
+
+cover "flush walk waits for an older update"
+  exists b: Bank do
+    banks[b].flush = Walking & banks[b].queueCount > 0 & banks[b].queue[0].older
   end;
 
 liveness "flush completes and everything reaches the destination"
