@@ -363,6 +363,9 @@ cts-11    63c585d*  clock tree on           -6.9      \-        +7.8    \-      
 mut-1     9a9f844*  mutants                 \-        \-        \-      \-        \-   29 of 30, 18 of 20; 100 and 19 caught by the
                                                                                        held-eviction and old-mark tests; survivors
                                                                                        11, 98, 110
+model-3   489b25a   Murphi models, flush    \-        \-        \-      \-        \-   messages 3,677,365 states in 105 s, bank
+                    coverage                                                           2,483,402 in 245 s, no error. Both fail with
+                                                                                       the pass at the write (model/README.rst)
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the
