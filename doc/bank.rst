@@ -156,8 +156,9 @@ credits, so a 9-bit age is marked before it can come round at 512.
 
 A flush issues in L only while ``flush_room`` is high, in one of two ways:
 
-* in a cycle in which L holds no update and at most half the victim entries
-  are in use (reserved or not yet popped),
+* in a cycle in which L holds no update and fewer than half the victim
+  entries are in use (reserved or not yet popped), so that the flush leaves
+  half of them to evictions,
 * after it has waited for 15 cycles with ``flush_room`` high, in the next
   cycle in which one victim entry is free, whether L is busy or not.
 

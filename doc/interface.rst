@@ -175,7 +175,7 @@ expired entry until it is flushed. A flush takes only the packer capacity
 that the evictions leave. While any table has evicted in the last 32 cycles, a
 flush waits until at most four records wait in the victim FIFOs and fewer than
 six closed packets wait for the router port. An expired entry is then flushed
-in the next cycle in which the bank's lookup stage is idle and at most four of
+in the next cycle in which the bank's lookup stage is idle and at most three of
 the bank's eight victim entries are in use. If the bank stays busy, the
 scrubber takes the lookup stage for one cycle after 16 cycles of waiting in
 which the packer had room; this also holds for an entry whose key is updated in

@@ -147,7 +147,11 @@ the figures of release 1.1 and signoff-K beside its own, is
     flush's packets still unsent at completion, which the 128 rows do not
     allow with eight-record packets. The interface states 2,000 cycles
     there, against 1,150 to 1,550 measured (runs/interface_mends.rst).
-13. An age mark needs the scrubber to pass its slot within 256 ticks. The
+13. The bench has no test of a flush command written while an update
+    replays (the model's case "Flush command behind a replay",
+    model/README.rst); the held-eviction test covers an update waiting in L
+    for a victim entry. The replay-path mutant 98 also survives (cd-2).
+14. An age mark needs the scrubber to pass its slot within 256 ticks. The
     scan pointer stops while a flush waits, so a router port that holds its
     credits for more than about 16,000 cycles while a flush waits can still
     let a 9-bit age come round.
