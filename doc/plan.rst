@@ -476,10 +476,15 @@ two rows (0.54 um) inside the die on every side, and the die was solved so
 that the outline itself is 3:2, with the width rounded to four sites and the
 height to two rows. The core is 154.224 x 231.660 um and starts at 54.0%. A
 later netlist changes the band widths, which still follow its areas, but not
-the outline, and the CI floorplan check fails on any other die.
+the outline, and the CI floorplan check fails on any other die. The mended
+RTL of b7662ff and later synthesizes to 20,274.1 um\ :sup:`2`, so the frozen
+core starts at 56.7% and the bands are sized at 57% (``CORE_UTILIZATION``).
+Holding 54% would need a die of 159.192 x 238.680 um (37,996 um\ :sup:`2`),
+outside the die area of 36,000 to 36,200 um\ :sup:`2` that the
+specification's limits lock.
 
 Data flows west to east through four bands that run the full height. Each
-band's width is its own area divided by 0.54 times the height, so that every
+band's width is its own area divided by the starting utilization times the height, so that every
 band starts at the block's utilization. The floorplan script reads each
 band's area from the synthesized cells of its instances, found by their
 hierarchical names, and the floorplan check in CI holds each band's
@@ -715,7 +720,7 @@ core clock skew                        80 ps                clock report, each c
 lane clock pin to capture flop         100 ps               lane report
 lane skew                              40 ps per lane       lane report, SS and FF
 SLVT share                             32% of cells         cell report
-starting utilization, band widths      54%                  CI floorplan check
+starting utilization, band widths      57% (54% at freeze)  CI floorplan check
 outline, pin sides, macro orientation  as above             CI floorplan check
 scan chains, edge order                as above             CI scan check
 routing layers                         M1 to M7             CI floorplan check

@@ -278,7 +278,9 @@ connect_chain 12 [by_x [dict get $domain_flops cfg_clk]]
 # A large gate's registers are clocked about 100 ps after the free-running
 # ones, so a shift step from a free flop into a gated one missed hold by up to
 # 81 ps after the tree (cts-2). Small gates drive their registers directly and
-# are brought to the mean arrival, so their flops count as free.
+# are brought to the mean arrival, so their flops count as free. The gated
+# chains are rounded up, so that none is longer than a free one and the
+# gated flops keep chains 6 and 7 (4,512 of 24,886 flops gave 1.45 chains).
 proc gate_of {flop} {
     set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
@@ -301,7 +303,7 @@ foreach flop [dict get $domain_flops core_clk] {
     }
 }
 set total [expr {[llength $free_flops] + [llength $gated_flops]}]
-set gated_chains [expr {max(1, round(8.0 * [llength $gated_flops] / $total))}]
+set gated_chains [expr {max(1, int(ceil(8.0 * [llength $gated_flops] / $total)))}]
 set free_chains [expr {8 - $gated_chains}]
 puts "[llength $free_flops] free and [llength $gated_flops] gated core flops on $free_chains and $gated_chains chains"
 

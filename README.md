@@ -151,7 +151,14 @@ the figures of release 1.1 and signoff-K beside its own, is
     replays (the model's case "Flush command behind a replay",
     model/README.rst); the held-eviction test covers an update waiting in L
     for a victim entry. The replay-path mutant 98 also survives (cd-2).
-14. An age mark needs the scrubber to pass its slot within 256 ticks. The
+14. **Starting utilization**: the requirements give 54%, and the outline was
+    frozen at 54% for release 1.2's netlist (19,297.5 um2 synthesized). The
+    mends add 977 um2, so the frozen core starts at 56.7% and the flow sizes
+    the bands at 57% (`CORE_UTILIZATION`, from 758181c's successor). Holding
+    54% would need a 159.192 x 238.680 um die (37,996 um2), outside the die
+    area of 36,000 to 36,200 um2 that the specification's limits lock; the
+    outline is kept until that choice is made.
+15. An age mark needs the scrubber to pass its slot within 256 ticks. The
     scan pointer stops while a flush waits, so a router port that holds its
     credits for more than about 16,000 cycles while a flush waits can still
     let a 9-bit age come round.
