@@ -154,7 +154,7 @@ the figures of release 1.1 and signoff-K beside its own, is
 14. **Starting utilization**: the requirements give 54%, and the outline was
     frozen at 54% for release 1.2's netlist (19,297.5 um2 synthesized). The
     mends add 977 um2, so the frozen core starts at 56.7% and the flow sizes
-    the bands at 57% (`CORE_UTILIZATION`, from 758181c's successor). Holding
+    the bands at 57% (`CORE_UTILIZATION`, from 124416d). Holding
     54% would need a 159.192 x 238.680 um die (37,996 um2), outside the die
     area of 36,000 to 36,200 um2 that the specification's limits lock; the
     outline is kept until that choice is made.
