@@ -366,6 +366,11 @@ mut-1     9a9f844*  mutants                 \-        \-        \-      \-      
 model-3   489b25a   Murphi models, flush    \-        \-        \-      \-        \-   messages 3,677,365 states in 105 s, bank
                     coverage                                                           2,483,402 in 245 s, no error. Both fail with
                                                                                        the pass at the write (model/README.rst)
+trial-3   3519dd6*  global route            +3.8      0.0       +10.0   0         \-   with runs/bands/cts-taps.patch (in the flow
+                                                                                       from ca79c0e): placement +1.0 ps, 23,391 um2;
+                                                                                       tree core 277.3 to 352.6 ps, skew 75.3 ps, pin
+                                                                                       slew 70.8 ps, -2.2 ps; 1,212,734 um of global
+                                                                                       wire
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

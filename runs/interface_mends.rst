@@ -168,6 +168,8 @@ trial-1  b7662ff   tree, stopped  \-              \-    \-        -16.0 / \-    
 trial-2  63c585d   tree           279.1 to 372.7  93.6  86.9      -21.6 / +8.3   24,507 um2
 trial-2  63c585d   global route   \-              \-    \-        -35.4 / +10.0  \-
 cts-11   63c585d*  tree           268.8 to 347.7  78.9  66.2      -6.9 / +7.8    24,477 um2
+trial-3  3519dd6*  tree           277.3 to 352.6  75.3  70.8      -2.2 / +5.0    24,664 um2
+trial-3  3519dd6*  global route   \-              \-    \-        +3.8 / +10.0   \-
 =======  ========  =============  ==============  ====  ========  =============  ==========
 
 trial-2 placed at 0.0 ps of setup and +9.9 ps of hold with 23,238 um2 (65%; release
@@ -183,6 +185,22 @@ lanes inside their windows (runs/lane_clock.rst). Global routing had no
 overflow with 1,187,372 um of wire (route-7: 1,115,670 um). cts-11's tap
 buffers for the large gates took 15 ps off the skew and 20 ps off the pin
 slew, but leave 1.1 ps to the skew limit.
+
+trial-3 ran 3519dd6, whose comparison keeps the saturated age off the
+lookup loop, with the tap patch, which is in the flow from ca79c0e. Its tree
+stage read -2.2 ps, and global route +3.8 ps with no overflow and
+1,212,734 um of wire. The tree met the 80 ps skew limit by 4.7 ps at this
+stage and missed the 350 ps insertion limit by 2.6 ps, with the packer's
+open-packet registers latest. Release 1.2 read 7.8 ps more skew and 12.8 ps
+less insertion on the final layout than after its tree stage. trial-2's
+detailed route ended with 0 violations and 921,288 um of wire in 81
+minutes, and its extraction read -18.9 ps with 27 endpoints under the 5 ps
+mark, all left to the ECO's swaps. Its repair stage then stopped at DRT-1231
+on a clock gate's SE pin in the incremental detailed route, as bands-4 did.
+The repair stage now frees the wires of the nets around such a pin and
+routes again. trial-2, trial-3 and cts-11 used the floorplan and scan
+chains of release 1.2's rules (bands at 54%, one gated chain), which
+124416d replaced.
 
 Mutants
 -------

@@ -66,7 +66,7 @@ the figures of release 1.1 and signoff-K beside its own, is
 | Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 24 of 24 items | signoff-O | ca97b26 | met |
 | Interface defects of release 1.2, one bench test each | fail on release 1.2, pass on main | 4 of 4 fail on the RTL of release 1.2; 4 of 4 pass, with the twelve runs | mend-0, mend-1 | 9e4f103, 6df96c2 | met on RTL |
 | Flush under the workload | no drop; 2,000 cycles | 0 dropped in two flushes of 1,250 to 1,450 cycles | mend-1 | 6df96c2 | met on RTL |
-| Layout of main | SIGNOFF PASS | trial-1 reached the tree stage: placement +0.2 ps, 23,409 um2 (66%); the tree left -16.0 ps on the new age marks, mended in 63c585d | trial-1 | b7662ff | open |
+| Layout of main | SIGNOFF PASS | not signed off. trial-3 (3519dd6 with the tap change now in the flow) reached global route at +3.8 ps with no overflow; its tree read 75.3 ps of skew and 352.6 ps of insertion (limit 350). trial-2 routed with 0 violations, then its repair stage stopped at DRT-1231 | trial-2, trial-3 | 63c585d, 3519dd6 | open |
 | Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 19 of 20 (survivors 11 and 108) | signoff-O | ca97b26 | met |
 | Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff-O | ca97b26 | met |
 | Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-O | ca97b26 | met |
@@ -139,8 +139,14 @@ the figures of release 1.1 and signoff-K beside its own, is
     the mark in ps, and the mended stage has not run on a routed database
     ([runs/flow_units.rst](runs/flow_units.rst)).
 11. **Layout of main**: the mended RTL has no signed-off layout. trial-1
-    stopped in the tree stage on the old-mark path, mended in 63c585d, and
-    a release run of main with the lock compared is still to be made.
+    stopped in the tree stage on the old-mark path (mended in 63c585d).
+    trial-2 reached the repair stage, which stopped at DRT-1231 in its
+    incremental detailed route; the stage now frees the wires around such a
+    pin and routes again. trial-3 reached global route at +3.8 ps, with the
+    core clock 2.6 ps over the 350 ps insertion limit and 4.7 ps inside the
+    80 ps skew limit after the tree. A release run of main with the lock
+    compared is still to be made, on the floorplan and chains of 124416d
+    (runs/interface_mends.rst).
 12. The interface's flush bound of 1,000 cycles, or 7 x (packets - 32) + 50,
     now holds for flushes while the tables do not evict. Under the workload
     it held neither before nor after the mends, because it needs 25 of the
