@@ -336,19 +336,21 @@ Each chain has one clock, and its flops are ASAP7 scan flops whose ``QN``
 drives the next flop's scan input, so every stage inverts the data. A chain of
 odd length therefore shifts out the inverse of what was shifted in.
 
-======  =======================  ======  ===================================================  ========
-Chain   Clock                    Flops   Order                                                Output
-======  =======================  ======  ===================================================  ========
-0       ``core_clk``             3,197   free-running flops, along the clock tree             inverted
-1-5     ``core_clk``             3,198   free-running flops, along the clock tree             true
-6-7     ``core_clk``             2,256   flops behind clock gates of more than 20 registers   true
-8-11    ``rx_clk0..3`` in turn   587     16 falling-edge capture flops first, then 571        inverted
-                                         rising-edge flops
-12      ``cfg_clk``              80      along the clock tree                                 true
-======  =======================  ======  ===================================================  ========
+========  =======================  ======  ===================================================  ========
+Chain     Clock                    Flops   Order                                                Output
+========  =======================  ======  ===================================================  ========
+0, 3      ``core_clk``             3,395   free-running flops, along the clock tree             inverted
+1-2, 4-5  ``core_clk``             3,396   free-running flops, along the clock tree             true
+6-7       ``core_clk``             2,256   flops behind clock gates of more than 20 registers   true
+8-11      ``rx_clk0..3`` in turn   587     16 falling-edge capture flops first, then 571        inverted
+                                           rising-edge flops
+12        ``cfg_clk``              80      along the clock tree                                 true
+========  =======================  ======  ===================================================  ========
 
-The lengths and the order were traced on the final database (the scan shift
-simulation's chain trace, scan-6 on eco-6). After the clock tree is built,
+The lengths are those that the placement of the mended RTL stitches
+(124416d's floorplan check in CI). Release 1.2's final database, traced by
+the scan shift simulation, had 3,197 flops on chain 0 and 3,198 on chains 1
+to 5. After the clock tree is built,
 each chain is re-ordered along its own part of the tree, leaf by leaf, with
 its flops, clock and edge order kept. The 16 flops of the eight reset
 synchronizers are on no chain.
@@ -358,7 +360,7 @@ clock port from the tester at 5 ns. Every port is timed against its own chain's
 clock with 2 ns (40% of the period) each way, so apply ``scan_in`` and sample
 ``scan_out`` within that budget of the clock edge. A lane chain takes
 ``scan_in`` on the falling edge of its ``rx_clk`` and changes ``scan_out`` on
-the rising edge. Loading every chain takes 3,198 shift cycles, the length of
+the rising edge. Loading every chain takes 3,396 shift cycles, the length of
 the longest. Every clock gate takes ``scan_en`` on its test enable, so in
 shift it is open and its registers shift with the rest. ``scan_en`` must be
 low in functional mode.
