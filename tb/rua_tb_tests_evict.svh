@@ -196,6 +196,8 @@
         int      position;
         int      bank;
         int      home;
+        int      gaps [$];
+        logic [31:0] hits;
         note("replays onto positions 1 to 3");
 
         // The second twelve windows take the complements of the first
@@ -225,6 +227,23 @@
             end
             evict_spaced(updates, 3);
         end
+
+        // Follow each follower with a second update of its key. The second
+        // reaches L while the first replays, waits in the hold register and
+        // must merge once.
+        updates = {};
+        foreach (followers[i]) begin
+            update = followers[i];
+            for (int copy = 0; copy < 2; copy++) begin
+                update.operand = random_operand();
+                updates.push_back(update);
+                gaps.push_back(3 * copy);
+            end
+        end
+        evict_sequence(updates, gaps);
+        reg_read(REG_HITS, hits);
+        check(hits == model_hits, $sformatf("HITS %0d, model %0d, after updates queued right behind replaying ones",
+                                            hits, model_hits));
     endtask
 
     // Offer the three fillers of sixteen windows, one of each window per
@@ -351,8 +370,173 @@
         reg_write(REG_PACKET_TIMEOUT, 32'd8);
     endtask
 
+    // Lookup time of an update offered now
+    function automatic longint offer_now();
+        return cycle + 2 + longint'(lookup_latency) - tick_origin;
+    endfunction
+
+    task automatic wait_offer_now(longint now);
+        while (offer_now() < now) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    // Four keys of bank 0 that replay once in every update. Each sits at
+    // position 1 behind a key of its home slot and fingerprint, which is
+    // never updated again.
+    update_t replaying [$];
+
+    task automatic place_replaying(int first_home);
+        update_t blockers [$];
+        int      fingerprint;
+        replaying = {};
+        for (int window = 0; window < 4; window++) begin
+            fingerprint = random_below(256);
+            blockers.push_back(placed_update(0, first_home + 8 * window, fingerprint, 2'(random_below(4)), random_below(16)));
+            replaying.push_back(placed_update(0, first_home + 8 * window, fingerprint, OP_ADD, random_below(16)));
+        end
+        foreach (blockers[i]) begin
+            offer(blockers[i]);
+            offer_idle(3);
+        end
+        foreach (replaying[i]) begin
+            offer(replaying[i]);
+            offer_idle(3);
+        end
+    endtask
+
+    // Two replaying keys and two idle cycles keep bank 0 busy in every
+    // cycle, because each key takes L twice
+    function automatic void offer_replaying_pair(int round);
+        update_t update;
+        for (int i = 0; i < 2; i++) begin
+            update = replaying[2 * (round % 2) + i];
+            update.operand = random_operand();
+            offer(update);
+        end
+        offer_idle(2);
+    endfunction
+
+    // Table event counters
+    task automatic read_table_counts(output logic [31:0] hits, output logic [31:0] inserts,
+                                     output logic [31:0] evictions, output logic [31:0] flushes);
+        reg_read(REG_HITS, hits);
+        reg_read(REG_INSERTS, inserts);
+        reg_read(REG_EVICTIONS, evictions);
+        reg_read(REG_FLUSHES, flushes);
+    endtask
+
+    // Updates parked while the scrubber takes a busy L. The replaying pairs
+    // keep bank 0 busy while three entries expire, so each flush waits 16
+    // cycles and then takes L, which parks the update in L in two of the four
+    // cycles of a pair. The entries lie four slots apart, so each flush comes
+    // two cycles later in that round than the one before, and one of any two
+    // in a row parks an update. Each flush delays the pairs by one cycle for
+    // good, and a fourth would overflow the bank queue of three updates.
+    task automatic scrubber_behind_replays(int base);
+        localparam int TIMEOUT = 8;
+        localparam int EXPIRING = 3;
+        localparam int ROUNDS = 64;
+        longint      inserted;
+        logic [31:0] counts_before [4];
+        logic [31:0] counts_after [4];
+        note("updates parked behind replays while the scrubber takes the lookup stage");
+        read_table_counts(counts_before[0], counts_before[1], counts_before[2], counts_before[3]);
+        reg_write(REG_TABLE_TIMEOUT, 32'(TIMEOUT));
+        write_ctrl(CTRL_AGE_EN);
+
+        // Insert the expiring entries, and the replaying keys two ticks before they expire
+        wait_mid_tick();
+        inserted = offer_now() / TICK_CYCLES;
+        for (int i = 0; i < EXPIRING; i++) begin
+            offer(placed_update(0, base + 4 * i, random_below(256), 2'(random_below(4)), random_below(16)));
+            offer_idle(1);
+        end
+        wait_offer_now((inserted + TIMEOUT - 1) * TICK_CYCLES + 28);
+        place_replaying(base + 32);
+
+        // Keep L busy from just before the expiry until every flush is out
+        wait_offer_now((inserted + TIMEOUT + 1) * TICK_CYCLES - 24);
+        for (int round = 0; round < ROUNDS; round++) begin
+            offer_replaying_pair(round);
+        end
+        wait_offered();
+        write_ctrl('0);
+        read_table_counts(counts_after[0], counts_after[1], counts_after[2], counts_after[3]);
+        check(counts_after[0] - counts_before[0] == 2 * ROUNDS,
+              $sformatf("HITS grew by %0d for %0d updates of replaying keys", counts_after[0] - counts_before[0], 2 * ROUNDS));
+        check(counts_after[1] - counts_before[1] == EXPIRING + 2 * replaying.size(),
+              $sformatf("INSERTS grew by %0d for %0d new keys", counts_after[1] - counts_before[1],
+                        EXPIRING + 2 * replaying.size()));
+        check(counts_after[3] - counts_before[3] == EXPIRING,
+              $sformatf("FLUSHES grew by %0d while %0d entries expired", counts_after[3] - counts_before[3], EXPIRING));
+    endtask
+
+    // Evicting updates parked for lack of a victim entry. With the credits
+    // withheld, the block's twelve credits send one packet, the packer then
+    // holds 32 one-record packets and the victim FIFO eight more, so the 42nd
+    // eviction waits. Each eviction after the first 36 reaches L while a
+    // replaying key ahead of it replays, and the first one without a victim
+    // entry is parked.
+    task automatic victims_behind_replays(int home);
+        localparam int EARLY = 36;
+        localparam int PAIRS = 24;
+        update_t     update;
+        int          fingerprint;
+        int          evicting;
+        int          pairs;
+        bit          held;
+        logic [31:0] counts_before [4];
+        logic [31:0] counts_after [4];
+        note("evicting updates parked behind replays with the victim FIFO full");
+        read_table_counts(counts_before[0], counts_before[1], counts_before[2], counts_before[3]);
+        credit_hold = 1'b1;
+        credit_allowance = 0;
+
+        // Fill a window, then evict through it, each victim for a node of its own
+        fingerprint = random_below(256);
+        for (int i = 0; i < WINDOW + EARLY; i++) begin
+            offer(placed_update(0, home, (fingerprint + 3 * i) % 256, 2'(random_below(4)), 16 + i));
+            offer_idle(1);
+        end
+        evicting = EARLY;
+        wait_offered(32);
+
+        // Offer pairs until an evicting update is held
+        held = 1'b0;
+        pairs = 0;
+        while (!held && pairs < PAIRS) begin
+            update = replaying[pairs % 4];
+            update.operand = random_operand();
+            offer(update);
+            offer(placed_update(0, home, (fingerprint + 3 * (WINDOW + evicting)) % 256, 2'(random_below(4)),
+                                16 + WINDOW + evicting));
+            pairs++;
+            evicting++;
+            wait_offered(32);
+            reg_read(REG_EVICTIONS, counts_after[2]);
+            held = (counts_after[2] - counts_before[2]) < evicting;
+        end
+        note($sformatf("evicting update held after %0d evictions, in pair %0d behind a replaying key",
+                       counts_after[2] - counts_before[2], pairs));
+        check(held, $sformatf("%0d evictions in bank 0 with the credits withheld, and none waited for a victim entry",
+                              evicting));
+
+        // Return the credits and count every update once
+        credit_hold = 1'b0;
+        wait_router_quiet();
+        read_table_counts(counts_after[0], counts_after[1], counts_after[2], counts_after[3]);
+        check(counts_after[0] - counts_before[0] == pairs, $sformatf("HITS grew by %0d for %0d updates of replaying keys",
+                                                       counts_after[0] - counts_before[0], pairs));
+        check(counts_after[1] - counts_before[1] == WINDOW + evicting,
+              $sformatf("INSERTS grew by %0d for %0d new keys", counts_after[1] - counts_before[1], WINDOW + evicting));
+        check(counts_after[2] - counts_before[2] == evicting,
+              $sformatf("EVICTIONS grew by %0d for %0d updates into a full window", counts_after[2] - counts_before[2], evicting));
+    endtask
+
     task automatic test_evict();
         counters_t counter;
+        int        base;
         watchdog_cycles = 45000;
         power_on();
         tick_origin = core_release_cycle + 4;
@@ -387,5 +571,12 @@
         flush_model_exact = 1'b1;
         drain();
         flush_model_exact = 1'b0;
+        check_accounting(1'b1, 0);
+
+        // Parked updates in the emptied tables
+        base = random_below(SLOTS);
+        scrubber_behind_replays(base);
+        victims_behind_replays(base + 72);
+        drain();
         check_accounting(1'b1, 0);
     endtask
