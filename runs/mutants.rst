@@ -92,3 +92,65 @@ Lines and branches are covered at 99.8%. The survivors are 11 and 108, and 92
 is proved equivalent. The evict run now runs on seeds 303 and 312 in place of 6
 and still catches the mutants it caught before (1, 2, 7, 20, 29 and 109).
 
+
+Run mutants-3
+-------------
+
+Mutant 98 inverts ``~replay`` in the clear of bank 0's ``hold_valid``. The hold
+register then stays full after the parked update has entered L, and the update
+enters L again in every cycle until the bank next replays. Each copy follows
+the one ahead of it, so its operand is merged once more and ``HITS`` counts it,
+and the bank takes nothing more from its queue. A flush pass never starts,
+because an update of the old epoch stays in the hold register.
+
+No run parked an update in bank 0. ``replay_windows`` leaves three idle cycles
+after every update and ``candidate_windows`` keeps a gap on purpose, so L was
+empty in every replay cycle. A scratch copy of the RTL that printed each park
+found one in all twelve runs, in bank 1 of the combine run.
+
+The evict run now parks updates in bank 0 for each reason that the bank page
+of the specification gives:
+
+* The followers of ``replay_windows`` are sent once more, each with a second
+  update of its key in the next cycle, and ``HITS`` must match the model.
+* After the final flush, three entries expire four slots apart while pairs of
+  keys that replay once keep L busy. Each flush waits 16 cycles and then takes
+  L, which parks the update in L in two of the four cycles of a pair.
+* With the credits withheld, evictions in bank 0 come right behind replaying
+  keys, one pair at a time, until ``EVICTIONS`` stops. It stops at 41 (one
+  sent packet, 32 descriptors and eight victim entries), and the 42nd eviction
+  is parked.
+
+In the last two parts ``HITS``, ``INSERTS``, ``EVICTIONS`` and ``FLUSHES``
+must grow by the updates offered, and a second flush must account for every
+update. With the mutant, the sign-off's compiled bench fails at the first
+check on both evict seeds::
+
+    ERROR: cycle 12341: HITS 340, model 104, after updates queued right behind replaying ones
+    ERROR: cycle 12335: HITS 338, model 104, after updates queued right behind replaying ones
+
+A scratch copy of the bench that skipped the first part failed in each of the
+other two on its own (seed 303 shown)::
+
+    ERROR: cycle 23625: HITS grew by 377 for 128 updates of replaying keys
+    ERROR: cycle 23965: HITS grew by 486 for 6 updates of replaying keys
+
+======================  ========================  ========================
+Figure                  Before                    mutants-3 (075a0cb)
+======================  ========================  ========================
+evict run, seed 303     21,688 cycles             27,938 cycles
+evict run, seed 312     21,694 cycles             27,984 cycles
+parks in bank 0         none                      6 same key, 1 victim and
+                                                  2 (303) or 3 (312) scrubber
+mutants, all modules    29 of 30                  29 of 30
+mutants, control        18 of 20                  19 of 20
+survivors               11, 98, 110               11, 110
+======================  ========================  ========================
+
+The earlier mutant run was made on the RTL before 3519dd6, where the mutated
+line was 443. The twelve runs took 35.0 s together on a shared machine under a
+heavy load. Back to back on that machine the two evict runs took about 1 s more
+each, which is more than their added cycles give, and no idle machine was
+measured. Whether the scrubber parks an update depends on where each flush
+falls in the four-cycle round of the pairs. The parks were counted only on the
+scratch copy, and the scrubber and victim parts use bank 0 alone.
