@@ -371,7 +371,7 @@ trial-3   3519dd6*  global route            +3.8      0.0       +10.0   0       
                                                                                        tree core 277.3 to 352.6 ps, skew 75.3 ps, pin
                                                                                        slew 70.8 ps, -2.2 ps; 1,212,734 um of global
                                                                                        wire
-mutants   075a0cb   mutants                 \-        \-        \-      \-        \-   98 caught by the evict run (seed 312);
+mutants   4f3a2d7   mutants                 \-        \-        \-      \-        \-   98 caught by the evict run (seed 312);
 -3                                                                                     29 of 30 and 19 of 20, survivors 11 and 110
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 

@@ -136,7 +136,7 @@ other two on its own (seed 303 shown)::
     ERROR: cycle 23965: HITS grew by 486 for 6 updates of replaying keys
 
 ======================  ========================  ========================
-Figure                  Before                    mutants-3 (075a0cb)
+Figure                  Before                    mutants-3 (4f3a2d7)
 ======================  ========================  ========================
 evict run, seed 303     21,688 cycles             27,938 cycles
 evict run, seed 312     21,694 cycles             27,984 cycles

@@ -111,7 +111,8 @@ the figures of release 1.1 and signoff-K beside its own, is
 4. Core skew is 73.0 ps at SS against 80, 3.9 ps thinner than in signoff-K.
 5. Two mutants survive with no port behaviour in the specification that
    tells them apart: the lane write-half reset (11) and a clock gate's test
-   enable (108); see runs/mutants.rst.
+   enable (108 in release 1.2's draw, 110 in main's); see runs/mutants.rst.
+   On main (mutants-3, 4f3a2d7) the bars read 29 of 30 and 19 of 20.
 6. The bench's flush check takes the packet count from the reference model,
    which allows 216 packets where the design closed 186 and 191 on seeds 303
    and 312, so the check is 210 and 175 cycles looser there than the bound;
@@ -156,7 +157,8 @@ the figures of release 1.1 and signoff-K beside its own, is
 13. The bench has no test of a flush command written while an update
     replays (the model's case "Flush command behind a replay",
     model/README.rst); the held-eviction test covers an update waiting in L
-    for a victim entry. The replay-path mutant 98 also survives (cd-2).
+    for a victim entry, and the evict run parks updates behind replays in
+    bank 0 (mutants-3).
 14. **Starting utilization**: the requirements give 54%, and the outline was
     frozen at 54% for release 1.2's netlist (19,297.5 um2 synthesized). The
     mends add 977 um2, so the frozen core starts at 56.7% and the flow sizes
