@@ -553,11 +553,74 @@ dict for {name net} $touched {
 }
 note "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_2_repair_congestion.rpt
-detailed_route \
-    -output_drc $reports/5_2_repair_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 5 \
-    -verbose 1
+
+# Free the pins that the router finds no access point for, and route again
+# The incremental route can stop with DRT-1231 on a pin beside a new buffer,
+# on a net that no edit touched (trial-2, bands-4): the wires already there
+# cover its access points. The signal nets of every cell within 2 um of such
+# a pin lose their wires and take new guides, up to four times.
+proc nets_near {inst margin} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [um $margin]}]
+    set y0 [expr {[$box yMin] - [um $margin]}]
+    set x1 [expr {[$box xMax] + [um $margin]}]
+    set y1 [expr {[$box yMax] + [um $margin]}]
+    set found {}
+    foreach other [[ord::get_db_block] getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set found [$net getName] $net
+            }
+        }
+    }
+    return $found
+}
+
+set route_tries 0
+while {1} {
+    utl::teeStringBegin
+    set route_failed [catch {
+        detailed_route \
+            -output_drc $reports/5_2_repair_drc.rpt \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    } route_error]
+    set route_log [utl::teeStringEnd]
+    if {!$route_failed} {
+        break
+    }
+    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $blocked] || [incr route_tries] > 4} {
+        error $route_error
+    }
+    global_route -start_incremental
+    set freed {}
+    foreach {match pin_name} $blocked {
+        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 on $pin_name, whose cell is not in the database"
+        }
+        set freed [dict merge $freed [nets_near $inst 2.0]]
+    }
+    dict for {name net} $freed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    note "detailed route stopped at DRT-1231 on [expr {[llength $blocked] / 2}] pins: [dict size $freed] nets near them routed again"
+    global_route -end_incremental -congestion_report_file $reports/5_2_repair_congestion.rpt
+}
 set violations 0
 if {[file exists $reports/5_2_repair_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/5_2_repair_drc.rpt]]
