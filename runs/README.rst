@@ -373,6 +373,11 @@ trial-3   3519dd6*  global route            +3.8      0.0       +10.0   0       
                                                                                        wire
 mutants   4f3a2d7   mutants                 \-        \-        \-      \-        \-   98 caught by the evict run (seed 312);
 -3                                                                                     29 of 30 and 19 of 20, survivors 11 and 110
+ci-17     3b72bc7   CI on a clean clone     \-        \-        \-      \-        \-   fails: floorplan check, 4 items (starting
+                                                                                       utilization 56.7% against 54%, packer band
+                                                                                       67.9%, one gated chain of 4,512 flops)
+ci-18     acd4644   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 13 min 35 s beside two
+                                                                                       OpenROAD runs; chains 6 and 7 of 2,256 flops
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

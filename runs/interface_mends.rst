@@ -198,9 +198,29 @@ minutes, and its extraction read -18.9 ps with 27 endpoints under the 5 ps
 mark, all left to the ECO's swaps. Its repair stage then stopped at DRT-1231
 on a clock gate's SE pin in the incremental detailed route, as bands-4 did.
 The repair stage now frees the wires of the nets around such a pin and
-routes again. trial-2, trial-3 and cts-11 used the floorplan and scan
-chains of release 1.2's rules (bands at 54%, one gated chain), which
-124416d replaced.
+routes again (9c93016). On trial-2's database the second route took the
+wires of 290 nets within 2 um of the pin and went past the point where the
+first had stopped; whether the stage then ends clean was not seen before
+this record was written.
+
+trial-2, trial-3 and cts-11 used bands sized at 54% and one gated scan
+chain, which 124416d replaced. ci-17 (3b72bc7) failed four items of the
+floorplan check on the mended netlist:
+
+::
+
+    FAIL  starting utilization 56.7% of synthesized area, target 54%
+    FAIL  packer starts at 67.9%, block 56.7%
+    FAIL  chain 6 holds only flops behind large clock gates (0 of 2911)
+    FAIL  gated core chains balanced (2911 to 4512 flops)
+
+The mended netlist synthesizes to 20,274.1 um\ :sup:`2` against release
+1.2's 19,297.5, and the placement gave the gated flops
+round(8 x 4,512 / 24,886) = 1 chain. The flow now rounds the gated chains up
+(chains 6 and 7, 2,256 flops each) and sizes the bands at 57%, the frozen
+core's starting utilization with the mended netlist; ci-18 (acd4644)
+passed. The requirements give 54%, which the frozen outline can hold only
+for release 1.2's netlist: the README lists the item.
 
 Mutants
 -------

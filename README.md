@@ -41,15 +41,16 @@ while updates accepted before it still wait, and ages that come round at 256
 ticks ([runs/interface_mends.rst](runs/interface_mends.rst)). The bench has a
 test for each, which fails on the RTL of release 1.2 and passes on main
 (mend-0, mend-1). The lane report now takes the late clock
-arrival, the repair stage reads its setup mark in ps, and the lane delay
-stage uses measured delays. The layout of main has reached the stage given
-in the trial row below; the release figures in the table are those of
-ca97b26 and its RTL.
+arrival, the repair stage reads its setup mark in ps and routes again past
+DRT-1231, the lane delay stage uses measured delays, and the clock tree
+stage takes tap buffers for the large clock gates. The layout of main has
+reached global route (trial-3, row "Layout of main" below); the release
+figures in the table are those of ca97b26 and its RTL.
 
 ## Targets
 
-Every figure names its run and commit. All but the band, CI, mend and
-trial rows come from release 1.2, which predates the mends: one `make signoff SIGNOFF_ARGS=--record` in a clean clone
+Every figure names its run and commit. All but the band, CI, mend, flush and
+layout rows come from release 1.2, which predates the mends: one `make signoff SIGNOFF_ARGS=--record` in a clean clone
 of ca97b26 from an empty build folder, with the lock compared. Run names are
 those of [runs/README.rst](runs/README.rst); the record of the release, with
 the figures of release 1.1 and signoff-K beside its own, is
