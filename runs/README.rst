@@ -378,6 +378,8 @@ ci-17     3b72bc7   CI on a clean clone     \-        \-        \-      \-      
                                                                                        67.9%, one gated chain of 4,512 flops)
 ci-18     acd4644   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 13 min 35 s beside two
                                                                                        OpenROAD runs; chains 6 and 7 of 2,256 flops
+ci-19     9c93016   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 12 min 42 s beside an
+                                                                                       OpenROAD run; mutants survivors 11 and 110
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

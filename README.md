@@ -90,7 +90,7 @@ the figures of release 1.1 and signoff-K beside its own, is
 | Power at the workload, TT | | 95.6 mW (macros estimated) | signoff-O | ca97b26 | |
 | Hand-off views and their check | all pass | 22 of 22 | views-3 | ca97b26 | met |
 | Units in their floorplan bands | held | not held in the flow (`band_contents`); band regions hold 99.6 to 100% at placement (bands-3) but miss setup after routing (bands-4) | bands-3, bands-4 | ca97b26 and b44656d with runs/bands/ patches | open |
-| CI on a clean clone | passes, aim 20 min | passes in 16 min 2 s alone on the machine | ci-16 | 08c2e90 | met |
+| CI on a clean clone | passes, aim 20 min | passes in 12 min 42 s beside an OpenROAD run (16 min 2 s alone at 08c2e90, ci-16) | ci-19 | 9c93016 | met |
 
 ## Open
 
