@@ -201,8 +201,8 @@ The repair stage now frees the wires of the nets around such a pin and
 routes again (9c93016). On trial-2's database the second route took the
 wires of 290 nets within 2 um of the pin and went past the point where the
 first had stopped. Its first pass ended with 36,002 violations, far more
-than the 108 that the first route had at its stop, so the failed route had
-left more than those nets unrouted; the second pass was at 16,593 and
+than the 108 that the first route had at its stop, which suggests that the failed route
+left more nets unrouted than those; the second pass was at 16,593 and
 falling when this record was written, and the stage's end was not seen.
 
 trial-2, trial-3 and cts-11 used bands sized at 54% and one gated scan
