@@ -192,7 +192,12 @@ stage read -2.2 ps, and global route +3.8 ps with no overflow and
 1,212,734 um of wire. The tree met the 80 ps skew limit by 4.7 ps at this
 stage and missed the 350 ps insertion limit by 2.6 ps, with the packer's
 open-packet registers latest. Release 1.2 read 7.8 ps more skew and 12.8 ps
-less insertion on the final layout than after its tree stage. trial-2's
+less insertion on the final layout than after its tree stage, and trial-2's
+routed and extracted database (``scripts/clock_report.tcl`` on 5_route.odb
+and 5_route.spef) read 271.4 to 370.1 ps, 98.8 ps of skew: 5.2 ps more skew
+and 2.6 ps less insertion than its tree stage. At either rate trial-3's tree
+would end at the skew limit, so the tree needs about 10 ps more margin
+before a release run. trial-2's
 detailed route ended with 0 violations and 921,288 um of wire in 81
 minutes, and its extraction read -18.9 ps with 27 endpoints under the 5 ps
 mark, all left to the ECO's swaps. Its repair stage then stopped at DRT-1231
