@@ -206,9 +206,12 @@ The repair stage now frees the wires of the nets around such a pin and
 routes again (9c93016). On trial-2's database the second route took the
 wires of 290 nets within 2 um of the pin and went past the point where the
 first had stopped. Its first pass ended with 36,002 violations, far more
-than the 108 that the first route had at its stop, which suggests that the failed route
-left more nets unrouted than those; the second pass was at 16,593 and
-falling when this record was written, and the stage's end was not seen.
+than the 108 that the first route had at its stop, which suggests that the
+failed route left more nets unrouted than those. The stage then ended after
+64 passes, in 4,393 s, with 108 violations left (74 shorts, 21 end-of-line
+keep-outs, 9 metal spacings, 3 end-of-line spacings and one cut spacing, on
+M2 to M5, several of them in the south band far from the pin). The recovery
+takes the route past DRT-1231 but does not leave it clean; that is open.
 
 trial-2, trial-3 and cts-11 used bands sized at 54% and one gated scan
 chain, which 124416d replaced. ci-17 (3b72bc7) failed four items of the

@@ -67,7 +67,7 @@ the figures of release 1.1 and signoff-K beside its own, is
 | Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 24 of 24 items | signoff-O | ca97b26 | met |
 | Interface defects of release 1.2, one bench test each | fail on release 1.2, pass on main | 4 of 4 fail on the RTL of release 1.2; 4 of 4 pass, with the twelve runs | mend-0, mend-1 | 9e4f103, 6df96c2 | met on RTL |
 | Flush under the workload | no drop; 2,000 cycles | 0 dropped in two flushes of 1,250 to 1,450 cycles | mend-1 | 6df96c2 | met on RTL |
-| Layout of main | SIGNOFF PASS | not signed off. trial-3 (3519dd6 with the tap change now in the flow) reached global route at +3.8 ps with no overflow; its tree read 75.3 ps of skew and 352.6 ps of insertion (limit 350). trial-2 routed with 0 violations and its repair stage stopped at DRT-1231; rerun with 9c93016's recovery it went past the stop, and had not ended at this landing | trial-2, trial-3 | 63c585d, 3519dd6 | open |
+| Layout of main | SIGNOFF PASS | not signed off. trial-3 (3519dd6 with the tap change now in the flow) reached global route at +3.8 ps with no overflow; its tree read 75.3 ps of skew and 352.6 ps of insertion (limit 350). trial-2 routed with 0 violations and its repair stage stopped at DRT-1231; rerun with 9c93016's recovery it went past the stop but ended with 108 routing violations | trial-2, trial-3 | 63c585d, 3519dd6 | open |
 | Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 19 of 20 (survivors 11 and 108) | signoff-O | ca97b26 | met |
 | Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff-O | ca97b26 | met |
 | Equivalence final to synthesized, final to RTL | proved | 6 of 6 and 6 of 6 items | signoff-O | ca97b26 | met |
@@ -144,7 +144,7 @@ the figures of release 1.1 and signoff-K beside its own, is
     stopped in the tree stage on the old-mark path (mended in 63c585d).
     trial-2 reached the repair stage, which stopped at DRT-1231 in its
     incremental detailed route; the stage now frees the wires around such a
-    pin and routes again. trial-3 reached global route at +3.8 ps, with the
+    pin and routes again, which on trial-2 ended with 108 violations. trial-3 reached global route at +3.8 ps, with the
     core clock 2.6 ps over the 350 ps insertion limit and 4.7 ps inside the
     80 ps skew limit after the tree. A release run of main with the lock
     compared is still to be made, on the floorplan and chains of 124416d
