@@ -232,6 +232,12 @@ core's starting utilization with the mended netlist; ci-18 (acd4644)
 passed. The requirements give 54%, which the frozen outline can hold only
 for release 1.2's netlist: the README lists the item.
 
+The report lines of trial-2 and trial-3 are in
+``runs/excerpts/trial-2_trial-3.txt``, and trial-3's cells at global route,
+coloured by unit, in ``runs/excerpts/trial-3_placed.png`` (made with
+``scripts/dump_instances.tcl`` and ``scripts/layout_picture.py`` from
+5_1_grt.odb).
+
 Mutants
 -------
 

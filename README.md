@@ -45,7 +45,12 @@ arrival, the repair stage reads its setup mark in ps and routes again past
 DRT-1231, the lane delay stage uses measured delays, and the clock tree
 stage takes tap buffers for the large clock gates. The layout of main has
 reached global route (trial-3, row "Layout of main" below); the release
-figures in the table are those of ca97b26 and its RTL.
+figures in the table are those of ca97b26 and its RTL. trial-3's cells at
+global route, coloured by unit, are in
+[runs/excerpts/trial-3_placed.png](runs/excerpts/trial-3_placed.png), and
+the report lines of trial-2 and trial-3 in
+[runs/excerpts/trial-2_trial-3.txt](runs/excerpts/trial-2_trial-3.txt).
+Each open item of main stands in `signoff/pending` with its figure.
 
 ## Targets
 
