@@ -554,6 +554,26 @@ dict for {name net} $touched {
 note "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_2_repair_congestion.rpt
 
+# Route every net again from its guide
+# With the untouched nets' wires left in place, trial-2's router read every
+# guide, met 108 violations (74 shorts, M2 to M5) between the
+# new nets and their neighbours within the first 30% of its first pass,
+# and still had all 108 after 64 passes, before and after the DRT-1231 stop
+# below. With every wire gone and the guides kept, the router has the whole
+# design free, as in the routing stage, which ended with none.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+note "$unrouted nets lose their wires and are routed again from their guides"
+
 # Free the pins that the router finds no access point for, and route again
 # The incremental route can stop with DRT-1231 on a pin beside a new buffer,
 # on a net that no edit touched (trial-2, bands-4): the wires already there
