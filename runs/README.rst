@@ -380,6 +380,18 @@ ci-18     acd4644   CI on a clean clone     \-        \-        \-      \-      
                                                                                        OpenROAD runs; chains 6 and 7 of 2,256 flops
 ci-19     9c93016   CI on a clean clone     \-        \-        \-      \-        \-   all steps pass, 12 min 42 s beside an
                                                                                        OpenROAD run; mutants survivors 11 and 110
+trim-1    fd1506f   clock tree (probe)      \-        \-        \-      \-        \-   an edit, not committed, that trims every gate
+                                                                                       to the free-running mean ahead of the lane
+                                                                                       pads, on trial-4's placement: 37 delay
+                                                                                       buffers, 28 taps retaken; core 275.7 to 336.7
+                                                                                       ps, skew 61.0, against 278.7 to 336.1 ps,
+                                                                                       57.4 without it (clock report, SS,
+                                                                                       estimates); not kept
+trial-4   6325cb2   clock tree              +2.2      0.0       +8.6    \-        \-   bands at 57%, chains 6 and 7; placed +1.8 /
+                                                                                       +9.8, 23,367 um2, 65%; core 277.6 to 324.3
+                                                                                       ps, skew 46.7, clock-pin slew 54.2 ps (SS,
+                                                                                       est.); 24,663 um2, 69%; 19 min
+trial-4   6325cb2   global route            +4.1      0.0       +10.0   0         \-   1,217,326 um; 27 min
 ========  ========  ======================  ========  ========  ======  ========  ===  =============================================
 
 A commit marked * ran with the front-end unit RTL still uncommitted in the

@@ -170,6 +170,8 @@ trial-2  63c585d   global route   \-              \-    \-        -35.4 / +10.0 
 cts-11   63c585d*  tree           268.8 to 347.7  78.9  66.2      -6.9 / +7.8    24,477 um2
 trial-3  3519dd6*  tree           277.3 to 352.6  75.3  70.8      -2.2 / +5.0    24,664 um2
 trial-3  3519dd6*  global route   \-              \-    \-        +3.8 / +10.0   \-
+trial-4  6325cb2   tree           277.6 to 324.3  46.7  54.2      +2.2 / +8.6    24,663 um2
+trial-4  6325cb2   global route   \-              \-    \-        +4.1 / +10.0   \-
 =======  ========  =============  ==============  ====  ========  =============  ==========
 
 trial-2 placed at 0.0 ps of setup and +9.9 ps of hold with 23,238 um2 (65%; release
@@ -231,6 +233,25 @@ round(8 x 4,512 / 24,886) = 1 chain. The flow now rounds the gated chains up
 core's starting utilization with the mended netlist; ci-18 (acd4644)
 passed. The requirements give 54%, which the frozen outline can hold only
 for release 1.2's netlist: the README lists the item.
+
+trial-4 is the release run of main, in a fresh clone with an empty build
+folder: ``make place`` at fd1506f, then ``make signoff SIGNOFF_ARGS=--record``
+at 6325cb2, which changes only the repair stage, so the content stamps kept
+the placement. It has the 57% bands and chains 6 and 7 of 124416d. Its tree met both limits with
+room: 277.6 to 324.3 ps and 46.7 ps of skew at this stage, against trial-3's
+277.3 to 352.6 ps and 75.3 ps. The tree builder's latency balancing had put
+a BUFx12 delay buffer of 38 ps (``delaybuf_0``) ahead of trial-3's register
+tree, on top of the split buffer that joins the register tree to the gates'
+tree, and put none in trial-4: the free-running registers' mean arrival
+fell from 309.0 to 286.2 ps. Global route read +4.1 ps with no overflow.
+
+trim-1 tried a further step on trial-4's placement before the release run:
+each gate whose registers lay more than 11 ps from the free-running mean
+took delay buffers when early, and lost its own delay buffers or took an
+earlier tree buffer when late. The clock report on placement estimates read
+278.7 to 336.1 ps and 57.4 ps of skew before the step and 275.7 to 336.7
+ps and 61.0 ps after it (821 late gates had no delay buffer to remove), so
+the step was not kept.
 
 The report lines of trial-2 and trial-3 are in
 ``runs/excerpts/trial-2_trial-3.txt``, and trial-3's cells at global route,
