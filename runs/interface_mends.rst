@@ -292,6 +292,48 @@ The held-eviction test misses mutant 100 when the pass starts inside the full
 window (about 4 chances in 128 a round), and the old-mark test leaves
 column 0 of the mark read and entries older than 512 ticks untested.
 
+``test_flush_replay`` (flush run) writes the flush command while updates
+replay. Each bank holds a window of four keys of one fingerprint, and a
+stream of new keys of those windows, the banks in turn, replays four times
+per update before it evicts. A first stream finds the cycle in which a
+register write lands after the stream's last update, from a write that
+clears ``UPDATES_ACCEPTED``. The flush is then written 1 to 8 cycles after
+the last update with the port returning every credit, and 4, 11, 18 and 25
+cycles after it with one credit every 8 cycles and one record per packet,
+so that evictions wait in L and the bank queues are full. After each flush
+``INSERTS`` must equal ``EVICTIONS`` + ``FLUSHES`` once ``FLUSH_BUSY``
+clears and again once the port has drained, every accepted update must be
+in exactly one record, and ``REPLAYS`` must grow by four for each accepted
+update of the stream. Streams that clear ``REPLAYS`` in place of the flush
+count 3 or 4 replays in the cycle of each fast write, and on seed 7 each
+slow write had 24 replays after its acknowledge. The flush run grew from
+34,044 to 60,864 cycles (4.3 to 7.3 and 7.4 s in two bench runs).
+
+Two faulty versions of ``rtl/rua_bank.sv`` (P and L), which are not in the
+repository, were run with this bench from a scratch clone. Each fails the
+flush run and passes the other eleven runs, and each fails the test alone
+on every seed from 1 to 12. The lines below are P's first fast failure and
+L's first slow failure in the flush run.
+
+=======  ===============================  ======================  ======================
+Version  Flush run (seed 7), flushes      Fast flushes leaving    Slow flushes leaving
+         leaving entries                  entries, seeds 1 to 12  entries, seeds 1 to 12
+=======  ===============================  ======================  ======================
+P        1 of 8 fast, 4 of 4 slow         13 of 96                44 of 48
+L        1 of 8 fast, 4 of 4 slow         3 of 96                 46 of 48
+=======  ===============================  ======================  ======================
+
+::
+
+    ERROR: cycle 43411: fast port, flush 3 cycles after the last update: 1 entries left in the tables once FLUSH_BUSY cleared: INSERTS 624, EVICTIONS 560, FLUSHES 63
+    ERROR: cycle 52071: slow port, flush 4 cycles after the last update: 4 entries left in the tables once FLUSH_BUSY cleared: INSERTS 1000, EVICTIONS 836, FLUSHES 160
+
+The fast flushes catch either version only now and then, so the slow
+flushes carry the test. The write offsets assume that every register write
+lands the same number of cycles after its request, and the replay counts
+assume that the profile streams replay as the flush streams do up to the
+write.
+
 Not checked
 -----------
 

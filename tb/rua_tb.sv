@@ -181,7 +181,9 @@ module rua_tb;
                                  test_flush_workload();
                                  test_flush_congested();
                                  test_flush_held_eviction();
+                                 test_flush_replay();
                              end
+            "flush_replay":  test_flush_replay();
             "packets":       test_packets();
             "lanes":         begin
                                  test_lanes();

@@ -317,6 +317,288 @@
         end
     endtask
 
+    // Windows whose four entries share a fingerprint, so that a new key of
+    // a window replays off each entry before it evicts one
+    int replay_home [BANKS];
+    int replay_fingerprint [BANKS];
+    int replay_node = 0;
+    bit port_slow = 1'b0;
+
+    function automatic void choose_replay_windows();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            replay_home[bank] = random_below(SLOTS);
+            replay_fingerprint[bank] = random_below(256);
+        end
+    endfunction
+
+    // New key of a bank's window
+    function automatic update_t colliding_update(int bank, bit own_node);
+        int node;
+        if (own_node) begin
+            node = 16 + replay_node % 1000;
+            replay_node++;
+        end else begin
+            node = random_below(16);
+        end
+        return placed_update(bank, replay_home[bank], replay_fingerprint[bank], 2'(random_below(4)), node);
+    endfunction
+
+    // New keys, the banks in turn
+    function automatic void colliding_stream(int per_bank, bit own_node, ref update_t stream [$]);
+        stream = {};
+        for (int i = 0; i < per_bank; i++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                stream.push_back(colliding_update(bank, own_node));
+            end
+        end
+    endfunction
+
+    task automatic fill_replay_windows(bit own_node);
+        for (int i = 0; i < WINDOW; i++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                offer(colliding_update(bank, own_node));
+                offer_idle(1);
+            end
+        end
+        wait_offered(32);
+    endtask
+
+    // Trickle credits while the port is slow
+    task automatic trickle_credits(int every);
+        while (port_slow) begin
+            wait_cycles(every);
+            if (credit_allowance == 0) begin
+                credit_allowance = 1;
+            end
+        end
+    endtask
+
+    // Offer a stream so that a register access posted on return raises its
+    // request lead core cycles after the offer. The register clock period
+    // is a whole number of core cycles, so the request edge is fixed by the
+    // offer's place within a period.
+    task automatic offer_ahead_of_request(update_t stream [$], int lead);
+        int ratio;
+        int offset;
+        int periods;
+        ratio = int'(cfg_period_ns / period_ns);
+        offset = ratio - lead % ratio;
+        periods = (lead + offset) / ratio - 1;
+        @(posedge cfg_clk);
+        wait_cycles(offset);
+        foreach (stream[i]) begin
+            offer(stream[i]);
+        end
+        repeat (periods) begin
+            @(posedge cfg_clk);
+        end
+    endtask
+
+    // Lead, less the stream length, at which a write lands just after the
+    // last update of a stream. A write with a lead ten cycles short of the
+    // stream clears UPDATES_ACCEPTED while the updates arrive, one per
+    // cycle, and the count left is the number that came after it.
+    task automatic measure_write_delay(int length, output int delay, output bit found);
+        update_t     stream [$];
+        logic [31:0] after;
+        int          lead;
+        lead = length - 10;
+        for (int i = 0; i < length; i++) begin
+            stream.push_back(fresh_update(random_below(16), 2'(random_below(4))));
+        end
+        offer_ahead_of_request(stream, lead);
+        reg_write(REG_UPDATES_ACCEPTED, '0);
+        wait_offered();
+        reg_read(REG_UPDATES_ACCEPTED, after);
+        found = after > 0 && after < length;
+        delay = lead + int'(after) - length;
+        note($sformatf("write %0d cycles after a stream of %0d: %0d updates accepted after it, so a write lands after the last update at a lead of %0d",
+                       lead, length, after, length + delay));
+        check(found, $sformatf("write %0d cycles after a stream of %0d: %0d updates accepted after it, so the write cycle is unknown",
+                               lead, length, after));
+    endtask
+
+    // Replays counted after a write at each lead, with streams like those
+    // of the fast flushes. The windows keep four entries of their
+    // fingerprint after each stream, so every stream replays alike.
+    task automatic replay_profile(int per_bank, int first, int last, ref int after [int]);
+        update_t     stream [$];
+        logic [31:0] count;
+        choose_replay_windows();
+        fill_replay_windows(1'b0);
+        for (int lead = first; lead <= last; lead++) begin
+            colliding_stream(per_bank, 1'b0, stream);
+            offer_ahead_of_request(stream, lead);
+            reg_write(REG_REPLAYS, '0);
+            reg_read(REG_REPLAYS, count);
+            after[lead] = int'(count);
+        end
+        flush_and_wait();
+    endtask
+
+    // Slow port pacing
+    localparam int SLOW_CREDIT_CYCLES = 8;
+    localparam int SLOW_RELEASE_CYCLES = 600;
+
+    // One flush written lead cycles after a stream is offered. On the slow
+    // port each record has a node and so a packet of its own, and the port
+    // returns one credit every SLOW_CREDIT_CYCLES until SLOW_RELEASE_CYCLES
+    // after the request. The descriptors and victim FIFOs then fill, and
+    // evictions wait in L with the bank queues full when the write comes.
+    task automatic replay_flush_round(int per_bank, int lead, bit slow, string what, ref logic [31:0] dropped,
+                                      output int replays_after);
+        update_t     stream [$];
+        logic [31:0] replays [3];
+        logic [31:0] dropped_before;
+        int          accepted;
+        string       late;
+        choose_replay_windows();
+        fill_replay_windows(slow);
+        reg_read(REG_REPLAYS, replays[0]);
+        colliding_stream(per_bank, slow, stream);
+        dropped_before = dropped;
+
+        // Slow the port
+        if (slow) begin
+            credit_hold = 1'b1;
+            credit_allowance = 0;
+            port_slow = 1'b1;
+            fork
+                trickle_credits(SLOW_CREDIT_CYCLES);
+            join_none
+        end
+
+        // Write the flush
+        offer_ahead_of_request(stream, lead);
+        flush_command();
+        if (slow) begin
+            fork
+                begin
+                    reg_read(REG_REPLAYS, replays[1]);
+                    flush_complete(1'b0);
+                end
+                begin
+                    while (cycle < flush_write_request + SLOW_RELEASE_CYCLES) begin
+                        @(posedge core_clk);
+                    end
+                    port_slow = 1'b0;
+                    credit_hold = 1'b0;
+                end
+            join
+        end else begin
+            flush_complete(1'b1);
+        end
+
+        // Check the tables and records
+        check_tables_empty(what);
+        reg_read(REG_UPDATES_DROPPED, dropped);
+        check_flush_records(dropped, what);
+        check_tables_empty({what, ", after the drain"});
+
+        // Count the replays
+        reg_read(REG_REPLAYS, replays[2]);
+        accepted = stream.size() - int'(dropped - dropped_before);
+        replays_after = 0;
+        late = "";
+        if (slow) begin
+            replays_after = int'(replays[2] - replays[1]);
+            late = $sformatf(", %0d of them after the write was acknowledged", replays_after);
+        end
+        note($sformatf("%s: %0d of %0d updates accepted, %0d replays%s", what, accepted, stream.size(),
+                       replays[2] - replays[0], late));
+        check(replays[2] - replays[0] == WINDOW * accepted,
+              $sformatf("%s: REPLAYS grew by %0d for %0d accepted updates into full windows, expected %0d",
+                        what, replays[2] - replays[0], accepted, WINDOW * accepted));
+    endtask
+
+    function automatic string after_last(int offset);
+        if (offset == 1) begin
+            return "1 cycle after the last update";
+        end
+        return $sformatf("%0d cycles after the last update", offset);
+    endfunction
+
+    // Flush command written while updates replay. Each bank has a window
+    // whose four entries share a fingerprint, and a stream of new keys of
+    // those windows replays four times per update. The write is swept over
+    // the cycles after the stream's last update, with the port fast and
+    // then slow, and each flush must leave the tables empty and every
+    // accepted update in exactly one record.
+    task automatic test_flush_replay();
+        localparam int FAST_PER_BANK = 10;
+        localparam int FAST_OFFSETS = 8;
+        localparam int SLOW_PER_BANK = 22;
+        localparam int SLOW_OFFSETS = 4;
+        localparam int SLOW_FIRST = 4;
+        localparam int SLOW_STEP = 7;
+        logic [31:0] dropped;
+        int          delay;
+        int          lead;
+        int          offset;
+        int          after [int];
+        int          replays_after;
+        int          on_replay;
+        int          near_replay;
+        int          slow_with_replays;
+        bit          found;
+        watchdog_cycles = cycle + 60000;
+        power_on();
+        bring_up('0);
+        note("flush written while updates replay");
+
+        // Measure the write cycle, which is fixed only while the register
+        // clock period is a whole number of core cycles
+        if (cfg_period_ns != period_ns * real'(int'(cfg_period_ns / period_ns))) begin
+            fail($sformatf("register clock of %0.3f ns against a core clock of %0.3f ns, so no write cycle can be set",
+                           cfg_period_ns, period_ns));
+            return;
+        end
+        measure_write_delay(BANKS * FAST_PER_BANK, delay, found);
+        if (!found) begin
+            return;
+        end
+
+        // Start the counters and the books again, because the measurement
+        // cleared UPDATES_ACCEPTED
+        drain();
+        forget_traffic();
+        clear_counters();
+
+        // Profile the fast streams
+        lead = BANKS * FAST_PER_BANK + delay;
+        replay_profile(FAST_PER_BANK, lead - 1, lead + FAST_OFFSETS + 1, after);
+
+        // Sweep the fast port
+        dropped = 0;
+        on_replay = 0;
+        near_replay = 0;
+        for (offset = 1; offset <= FAST_OFFSETS; offset++) begin
+            replay_flush_round(FAST_PER_BANK, lead + offset, 1'b0, {"fast port, flush ", after_last(offset)}, dropped,
+                               replays_after);
+            on_replay += int'(after[lead + offset - 1] > after[lead + offset]);
+            near_replay += int'(after[lead + offset - 2] > after[lead + offset + 1]);
+            note($sformatf("fast port, flush %s: the profile counts %0d replays after such a write, %0d in its cycle",
+                           after_last(offset), after[lead + offset], after[lead + offset - 1] - after[lead + offset]));
+        end
+
+        // Sweep the slow port
+        lead = BANKS * SLOW_PER_BANK + delay;
+        slow_with_replays = 0;
+        for (int round = 0; round < SLOW_OFFSETS; round++) begin
+            offset = SLOW_FIRST + SLOW_STEP * round;
+            replay_flush_round(SLOW_PER_BANK, lead + offset, 1'b1, {"slow port, flush ", after_last(offset)}, dropped,
+                               replays_after);
+            slow_with_replays += int'(replays_after > 0);
+        end
+        note($sformatf("fast port: %0d of %0d writes in a cycle with a replay, %0d within a cycle of one; slow port: %0d of %0d writes with replays after their acknowledge",
+                       on_replay, FAST_OFFSETS, near_replay, slow_with_replays, SLOW_OFFSETS));
+
+        // Account for every update
+        expected_drops = dropped;
+        drain();
+        check_accounting(1'b0, 0);
+    endtask
+
     // Wait for a number of packets, or the whole time when none may come
     task automatic expect_packets(int count, int wait_for, string what);
         longint start;
