@@ -309,11 +309,12 @@ count 3 or 4 replays in the cycle of each fast write, and on seed 7 each
 slow write had 24 replays after its acknowledge. The flush run grew from
 34,044 to 60,864 cycles (4.3 to 7.3 and 7.4 s in two bench runs).
 
-Two faulty versions of ``rtl/rua_bank.sv`` (P and L), which are not in the
-repository, were run with this bench from a scratch clone. Each fails the
-flush run and passes the other eleven runs, and each fails the test alone
-on every seed from 1 to 12. The lines below are P's first fast failure and
-L's first slow failure in the flush run.
+Two faulty versions of ``rtl/rua_bank.sv`` were run with this bench from a
+scratch clone: P leaves the P stage out of the wait for older updates before a
+flush pass, and L leaves L out of it. Neither is in the repository. Each fails
+the flush run and passes the other eleven runs, and each fails the test alone
+on every seed from 1 to 12. The lines below are P's first fast failure and L's
+first slow failure in the flush run.
 
 =======  ===============================  ======================  ======================
 Version  Flush run (seed 7), flushes      Fast flushes leaving    Slow flushes leaving

@@ -160,11 +160,12 @@ the figures of release 1.1 and signoff-K beside its own, is
     flush's packets still unsent at completion, which the 128 rows do not
     allow with eight-record packets. The interface states 2,000 cycles
     there, against 1,150 to 1,550 measured (runs/interface_mends.rst).
-13. The bench has no test of a flush command written while an update
-    replays (the model's case "Flush command behind a replay",
-    model/README.rst); the held-eviction test covers an update waiting in L
-    for a victim entry, and the evict run parks updates behind replays in
-    bank 0 (mutants-3).
+13. The bench's test of a flush command written while updates replay
+    (`test_flush_replay`, flush run, from 1c3d608) catches two faulty banks
+    that leave P or L out of the wait before a flush pass in nearly every
+    slow-port round, but its fast-port rounds catch them in only 13 and 3 of
+    96, and its write offsets assume that every register write lands the
+    same number of cycles after its request (runs/interface_mends.rst).
 14. **Starting utilization**: the requirements give 54%, and the outline was
     frozen at 54% for release 1.2's netlist (19,297.5 um2 synthesized). The
     mends add 977 um2, so the frozen core starts at 56.7% and the flow sizes
