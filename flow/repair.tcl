@@ -209,6 +209,21 @@ note [format "worst setup %.1f ps at SS on the extraction" [expr {1e12 * $worst_
 unset_case_analysis [get_ports scan_en]
 time_scan_heads
 
+# Scan heads short of the shift hold mark
+# Nothing after the routing stage's hold repair mends the scan ports. trial-4
+# read -0.7 ps of shift hold at scan_in[7] on this extraction, where the
+# routing stage had left +10.0 ps on global-route estimates.
+set short_heads {}
+foreach port [get_ports {scan_in[*]}] {
+    set slack [get_property $port slack_min]
+    if {$slack eq ""} {
+        error "no hold slack at [get_full_name $port]"
+    }
+    if {$slack < $lane_hold_mark} {
+        lappend short_heads [get_full_name $port] $slack
+    }
+}
+
 # Data cells on a path that the ECO's swaps could speed: LVT cells with an
 # SLVT twin, outside the clock trees, clock gates and hold cells
 proc swappable_cells {path_end} {
@@ -306,7 +321,7 @@ note [format "%d endpoints under the %.0f ps setup mark: %d with LVT cells left 
 set repair_setup [expr {[dict size $skew_candidates] > 0}]
 
 # Leave the routed database as it is when nothing is over a mark
-if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops] && !$repair_setup} {
+if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops] && ![llength $short_heads] && !$repair_setup} {
     note "0 signal nets split, 0 clock leaves given a twin, 0 lane capture flops padded, 0 buffers"
     note "nothing over the marks, no routing"
     close $log
@@ -402,8 +417,26 @@ foreach {inst slack} $short_flops {
     note [format "lane capture flop %s: shift hold slack %.1f ps, one %s ahead of D" \
         [string map {\\ {}} [$inst getName]] $slack [$lane_buffer getName]]
 }
-note [format "%d signal nets split, %d clock leaves given a twin, %d lane capture flops padded, %d buffers" \
-    [expr {[llength $signal_nets] / 2}] [expr {[llength $clock_nets] / 2}] $padded $added]
+
+# Scan heads: delay cells ahead of the first scan step where shift hold is short
+set head_cell [$db findMaster HB1xp67_ASAP7_75t_L]
+set head_pads 0
+foreach {name slack} $short_heads {
+    set net [[$block findBTerm $name] getNet]
+    set loads [loads_of $net]
+    lassign [group_centre $loads] x y
+    set location [list [expr {$x - [$head_cell getWidth] / 2}] [expr {$y - [$head_cell getHeight] / 2}]]
+    set count [expr {int(ceil(($lane_hold_mark - $slack) / 15.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [add_buffer $head_cell $net $location scanpad SIGNAL]
+        move_loads $loads $net
+        incr head_pads
+    }
+    note [format "scan head %s: shift hold slack %.1f ps, %d %s ahead of its loads" \
+        $name $slack $count [$head_cell getName]]
+}
+note [format "%d signal nets split, %d clock leaves given a twin, %d lane capture flops padded, %d scan head delay cells, %d buffers" \
+    [expr {[llength $signal_nets] / 2}] [expr {[llength $clock_nets] / 2}] $padded $head_pads $added]
 
 # Setup: the chosen registers take their clock through a delay buffer
 # Registers on one leaf net share a buffer beside them, up to 24 of them.
