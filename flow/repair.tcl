@@ -428,7 +428,7 @@ foreach {name slack} $short_heads {
     set location [list [expr {$x - [$head_cell getWidth] / 2}] [expr {$y - [$head_cell getHeight] / 2}]]
     set count [expr {int(ceil(($lane_hold_mark - $slack) / 15.0))}]
     for {set index 0} {$index < $count} {incr index} {
-        set net [add_buffer $head_cell $net $location scanpad SIGNAL]
+        set net [add_buffer $head_cell $net $location headpad SIGNAL]
         move_loads $loads $net
         incr head_pads
     }
