@@ -245,6 +245,21 @@ tree, on top of the split buffer that joins the register tree to the gates'
 tree, and put none in trial-4: the free-running registers' mean arrival
 fell from 309.0 to 286.2 ps. Global route read +4.1 ps with no overflow.
 
+Detailed routing ended with no violation and 948,853 um of wire (74 minutes
+with global routing). The extraction read -22.4 ps, with 42 endpoints under
+the 5 ps mark, every one left to the ECO's swaps, and -0.7 ps of shift hold
+at ``scan_in[7]``, which no stage after the routing stage's hold repair
+mends. The repair stage of 6325cb2 was stopped once its log showed this;
+42b848e pads each scan head under the mark with HB1xp67 cells, and
+b220edc renames them after the first try stopped on a name that the tree
+stage's scan pads already held. The repair stage then split seven signal
+nets, gave one clock leaf a twin and put one delay cell ahead of
+``scan_in[6]`` (+1.2 ps) and one ahead of ``scan_in[7]``. Every net then lost
+its wires and was routed again from its guide: no violation after five
+passes, 949,390 um, 56 minutes in all (trial-2's incremental route: 108
+violations after 64 passes, 73 minutes). The ECO swapped 190 cells to SLVT
+and took setup at SS from -26.4 to +5.2 ps, with none taken back for hold.
+
 trim-1 tried a further step on trial-4's placement before the release run:
 each gate whose registers lay more than 11 ps from the free-running mean
 took delay buffers when early, and lost its own delay buffers or took an
