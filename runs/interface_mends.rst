@@ -172,6 +172,7 @@ trial-3  3519dd6*  tree           277.3 to 352.6  75.3  70.8      -2.2 / +5.0   
 trial-3  3519dd6*  global route   \-              \-    \-        +3.8 / +10.0   \-
 trial-4  6325cb2   tree           277.6 to 324.3  46.7  54.2      +2.2 / +8.6    24,663 um2
 trial-4  6325cb2   global route   \-              \-    \-        +4.1 / +10.0   \-
+trial-4  b220edc   final          274.0 to 338.6  64.7  48.1      +5.2 / +4.3    24,881 um2
 =======  ========  =============  ==============  ====  ========  =============  ==========
 
 trial-2 placed at 0.0 ps of setup and +9.9 ps of hold with 23,238 um2 (65%; release
@@ -259,6 +260,20 @@ its wires and was routed again from its guide: no violation after five
 passes, 949,390 um, 56 minutes in all (trial-2's incremental route: 108
 violations after 64 passes, 73 minutes). The ECO swapped 190 cells to SLVT
 and took setup at SS from -26.4 to +5.2 ps, with none taken back for hold.
+
+The sign-off of that layout, signoff-P, passed every check with the lock
+compared (28 pass, 6 N/A): setup +5.22 ps at SS, hold +4.32 ps at FF on a
+scan step between two of the packer's victim FIFO entries, clock pin slew
+48.1 ps at TT, IR drop 1.12%. Beside it the own checks (own-9) read the
+core clock at 338.6 ps and 64.7 ps of skew at SS on the extraction, the late
+lane clock arrival at 72.5 to 93.2 ps (lane 0 highest), and 13.5% SLVT
+cells; the scan shift simulation passed on all 13 chains (scan-9), the
+four-state check (xcheck-7) and the view check (views-4, 22 items) passed.
+The final row's core clock figures are own-9's at SS and its clock pin slew
+is signoff-P's at TT. The routed clock read 14.3 ps more insertion and 18.0
+ps more skew than the tree stage's estimate of 324.3 ps and 46.7 ps, where
+trial-2 had read 2.6 ps less and 5.2 ps more; the tree stage's own report
+leaves out the macro clock pins, which the own checks count.
 
 trim-1 tried a further step on trial-4's placement before the release run:
 each gate whose registers lay more than 11 ps from the free-running mean

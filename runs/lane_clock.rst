@@ -194,11 +194,33 @@ The port skew, the resample hold and the shift hold at the lane pins, and
 the late arrival on the routed and extracted layout, are judged only by a
 full run of the flow.
 
+Main's layout
+-------------
+
+own-9 ran the lane report of ec71126 on trial-4's final layout with its
+extraction (b220edc, beside signoff-P). The tree stage had put the capture
+flops at 80.3 to 80.8 ps midway on lane 0 and 66.3 to 70.4 ps on lanes 1
+to 3, so 1.08 times those estimates gave about 87 and 72 to 76 ps late.
+
+=====  ============  =============
+Lane   Late (SS)     Early (SS)
+=====  ============  =============
+0      93.2          78.8
+1      72.9          62.4
+2      72.5          60.4
+3      74.8          62.2
+=====  ============  =============
+
+Every lane is inside the 100 ps limit. Lane 0 came out 6 ps above its
+estimate and has 6.8 ps left; lanes 1 to 3 came 1.0 to 3.5 ps below theirs.
+Port skew at SS read 24.4 to 38.4 ps against 50 (signoff-P), and lane skew
+4.8 to 11.3 ps against 40 (own-9).
+
 Not checked
 -----------
 
-The lane report of ec71126 has not run on a routed database with extracted
-parasitics, and ``make own-checks-selftest`` was not run. The cases are
+Before own-9 the lane report of ec71126 had not run on a routed database
+with extracted parasitics, and ``make own-checks-selftest`` was not run. The cases are
 timed on placement estimates with one branch buffer within 11 um of its
 flops. The released estimates above and their effect on port skew and slack
 are extrapolated from those cases, not measured.
