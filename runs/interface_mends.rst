@@ -236,7 +236,7 @@ passed. The requirements give 54%, which the frozen outline can hold only
 for release 1.2's netlist: the README lists the item.
 
 trial-4 is the release run of main, in a fresh clone with an empty build
-folder: ``make place`` at fd1506f, then ``make signoff SIGNOFF_ARGS=--record``
+folder, beside a link to the specification's lock: ``make place`` at fd1506f, then ``make signoff SIGNOFF_ARGS=--record``
 at 6325cb2, which changes only the repair stage, so the content stamps kept
 the placement. It has the 57% bands and chains 6 and 7 of 124416d. Its tree met both limits with
 room: 277.6 to 324.3 ps and 46.7 ps of skew at this stage, against trial-3's

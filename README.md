@@ -20,8 +20,8 @@ outlines (`make final-picture`). The placed cells coloured by unit are in
 
 **Main (b220edc): SIGNOFF PASS.** The layout of the mended RTL passed the
 whole sign-off with the lock compared (signoff-P: 28 pass, 6 N/A), in one
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone beside the
-specification's lock. Make filled the clone's empty build folder stage by
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone that sat beside a
+link to the specification's lock. Make filled the clone's empty build folder stage by
 stage (trial-4): placement at fd1506f, then the tree, routing, repair, ECO
 and final stages at 6325cb2 to b220edc, whose commits change only the
 repair stage and the records, so the content stamps kept the placement. The
@@ -56,7 +56,7 @@ mends; its record is [runs/release_1.2.rst](runs/release_1.2.rst).
 
 Every figure names its run and commit. All but the band, CI, mend and flush
 rows come from main's release run: `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone beside the lock, with the layout of trial-4 (b220edc) and the
+fresh clone beside a link to the lock, with the layout of trial-4 (b220edc) and the
 lock compared. Run names are those of [runs/README.rst](runs/README.rst);
 the layout runs are described in
 [runs/interface_mends.rst](runs/interface_mends.rst), and release 1.2's
@@ -96,7 +96,7 @@ figures in [runs/release_1.2.rst](runs/release_1.2.rst).
 | Power at the workload, TT | | 100.0 mW (macros estimated) | signoff-P | b220edc | |
 | Hand-off views and their check | all pass | 22 of 22 | views-4 | b220edc | met |
 | Units in their floorplan bands | held | not held in the flow (`band_contents`); band regions hold 99.6 to 100% at placement (bands-3) but miss setup after routing (bands-4) | bands-3, bands-4 | ca97b26 and b44656d with runs/bands/ patches | open |
-| CI on a clean clone | passes, aim 20 min | passes in 12 min 42 s beside an OpenROAD run (16 min 2 s alone at 08c2e90, ci-16) | ci-19 | 9c93016 | met |
+| CI on a clean clone | passes, aim 20 min | passes in 9 min 57 s with nothing beside it | ci-20 | 19b86e2 | met |
 
 ## Open
 
