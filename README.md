@@ -24,9 +24,10 @@ whole sign-off with the lock compared (signoff-P: 28 pass, 6 N/A), in one
 link to the specification's lock. Make filled the clone's empty build folder stage by
 stage (trial-4): placement at fd1506f, then the tree, routing, repair, ECO
 and final stages at 6325cb2 to b220edc, whose commits change only the
-repair stage and the records, so the content stamps kept the placement. The
-repair stage ran twice more before it finished: once stopped by hand to add
-the scan head padding (42b848e), once stopped on a name clash (b220edc). The
+repair stage, the bench and the records, so the content stamps kept the
+placement. The repair stage ran three times: stopped by hand to add the
+scan head padding (42b848e), stopped on a name clash in that padding, which
+b220edc mends, and then through. The
 scan shift simulation passes on all 13 chains (scan-9), as do the
 four-state reset check (xcheck-7), the own checks (own-9, which now hold the
 late lane clock arrival to 100 ps) and the check of the hand-off views
