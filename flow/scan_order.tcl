@@ -48,13 +48,48 @@ proc scan_reached {net} {
                 lappend found [list flop $inst [expr {$entry eq "" ? [list iterm $iterm] : $entry}]]
             } elseif {[scan_repeater $inst] || ([scan_latch $inst] && [[$iterm getMTerm] getName] eq "D")} {
                 set output [$inst findITerm [expr {[scan_latch $inst] ? "Q" : "Y"}]]
-                if {[$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet] [expr {$entry eq "" ? [list iterm $iterm] : $entry}]
+                set next [$output getNet]
+                if {$next ne "NULL"} {
+                    # Start the moved path below a repeater that also drives logic
+                    # Moving such a repeater with the chain's tail would take its
+                    # logic loads to the new last flop (trial-5, chain 7).
+                    set moved [expr {$entry eq "" ? [list iterm $iterm] : $entry}]
+                    if {[llength [$next getBTerms]] + [llength [loads_of $next]] > 1} {
+                        set moved ""
+                    }
+                    lappend nets $next $moved
                 }
             }
         }
     }
     return $found
+}
+
+# Whether a pin leads only to scan inputs and scan outputs
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[scan_flop $inst]} {
+        return [expr {$pin eq "SI"}]
+    }
+    if {!([scan_repeater $inst] || ([scan_latch $inst] && $pin eq "D"))} {
+        return 0
+    }
+    set net [[$inst findITerm [expr {[scan_latch $inst] ? "Q" : "Y"}]] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach port [$net getBTerms] {
+        if {![string match scan_out* [$port getName]]} {
+            return 0
+        }
+    }
+    foreach load [loads_of $net] {
+        if {![scan_only $load]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Follow a chain from its scan input to its scan output
@@ -357,6 +392,9 @@ proc order_scan_chains {{latch_deficit 40} {long_hop 10} {critical_slack 100}} {
             $iterm disconnect
         }
         lassign [dict get $tails $chain] kind pin
+        if {$kind eq "iterm" && ![scan_only $pin]} {
+            error "scan chain $chain: the tail at [[$pin getInst] getName] also drives logic"
+        }
         lappend old_nets [[$pin getNet] getName]
         $pin disconnect
     }

@@ -100,6 +100,15 @@ summary=$(grep -E '^sta units: [0-9]+ of [0-9]+ checks pass$' "$log")
 [ -n "$summary" ] && ! grep -q '^FAIL ' "$log"
 verdict $? "${summary:-sta units: no summary, see $log}"
 
+# Scan chain tail: a repeater that also drives logic stays with its flop
+note "scan chain tail"
+log=$out/scan_tail.log
+openroad_run "$log" tests/flow/scan_tail.tcl CASE_DIR="$out/scan_tail"
+grep -E '^(pass|FAIL) ' "$log"
+summary=$(grep -E '^scan tail: [0-9]+ of [0-9]+ checks pass$' "$log")
+[ -n "$summary" ] && ! grep -q '^FAIL ' "$log"
+verdict $? "${summary:-scan tail: no summary, see $log}"
+
 note "done, logs in $out"
 if [ $failed -eq 0 ] && [ $passed -gt 0 ]; then
     echo "flow tests: PASS, $passed of $passed"

@@ -1,0 +1,21 @@
+// Behavioural model of the ASAP7 ICGx8DC SLVT clock gate, which has the ICGx5 function
+
+module ICGx8DC_ASAP7_75t_SL (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    // Latch the enable while the clock is low
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
