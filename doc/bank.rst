@@ -64,7 +64,10 @@ The window register is read from the directory for the request that will be in
 L next, which is the parked request if there is one and otherwise the queue
 head. A request that stays in L keeps its window, and the last directory write
 is forwarded into the window in L. The directory write is decided only in L, so
-this single forward keeps the window exact.
+this single forward keeps the window exact. The age marker's marks do not
+reach a kept window, so each slot of the window in L, and of the copy that P
+keeps for a replay, takes its own old mark when its age reaches 256 ticks.
+An update can therefore wait in L for any time without an age coming round.
 
 The write decided in L is held for one cycle in the directory write register
 and reaches the array at the edge that ends the following cycle. Every read of
@@ -171,8 +174,10 @@ It therefore issues no later than the 16th cycle with room after the slot was
 found unless the victim FIFO is full. When it takes a busy L, the update in L
 stays there and the queue is not popped for that cycle. The packer holds
 ``flush_room`` high unless a table has evicted in the last 32 cycles, no
-victim FIFO has been full in the last 32 cycles, and more than four records
-wait in its victim FIFOs or six closed packets wait for the router port.
+victim FIFO has been full in the last 32 cycles, the router port has not sent
+192 flits since the flag was last high for 16 cycles in a row, and more than
+four records wait in its victim FIFOs or six closed packets wait for the
+router port.
 
 A flush clears the valid bit in L, reads both words with the pending-data rule
 and pushes the entry in W. It therefore includes every update in P, M and W to
@@ -190,9 +195,11 @@ port busy seven cycles in eight, so four banks flushing in their idle cycles
 would fill the rows and the send queue behind them. ``flush_room`` limits the
 flushes to what the packer leaves while the tables evict. When the router port
 is slower than the evictions, evictions wait for victim entries and a victim
-FIFO fills. The flushes then take their turns with the evictions, as the
-ageing and flush bounds need, and the updates that the packer cannot take are
-dropped and counted.
+FIFO fills. When it is exactly as fast, the send queue stays long and the
+packer counts the flits sent without a turn for the flushes. In both cases the
+flushes then take their turns with the evictions, as the ageing and flush
+bounds need, and the updates that the packer cannot take are dropped and
+counted.
 
 A waiting flush is dropped when the slot is written in L before the flush
 issues (an eviction replaced it), and when ``age_en`` is cleared outside a

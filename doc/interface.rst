@@ -174,12 +174,14 @@ scrubber in each bank examines one slot per cycle in turn and stops at an
 expired entry until it is flushed. A flush takes only the packer capacity
 that the evictions leave. While any table has evicted in the last 32 cycles, a
 flush waits until at most four records wait in the victim FIFOs and fewer than
-six closed packets wait for the router port, unless a victim FIFO has been full
-in the last 32 cycles. A full FIFO means that the router port is slower than
-the evictions, which then already wait for the packer, so a flush takes its
-turn with them, and updates that the packer cannot take are dropped and
-counted. Both 32-cycle windows cover the 2nd to the 32nd cycle after the
-eviction or the full FIFO. An expired entry is then flushed
+six closed packets wait for the router port. This pacing is lifted when the
+router port is no faster than the evictions: when a victim FIFO has been
+full, and when the port has sent 192 flits without the pacing letting flushes
+through for 16 cycles in a row. The evictions then already wait for the packer
+or for the port, so a flush takes its turn with them, and updates that the
+packer cannot take are dropped and counted. Each case lifts the pacing from
+the 2nd to the 32nd cycle after it, and the eviction window also covers the
+2nd to the 32nd cycle after the eviction. An expired entry is then flushed
 in the next cycle in which the bank's lookup stage is idle and at most three of
 the bank's eight victim entries are in use. If the bank stays busy, the
 scrubber takes the lookup stage for one cycle after 16 cycles of waiting in
@@ -190,10 +192,13 @@ earlier than its timeout. In a bank with idle lookup cycles it is flushed
 within 128 cycles plus one tick after it; in a bank that is busy in every cycle
 each expired entry ahead of it in the scan can add 16 cycles, so the bound
 there is 128 x 16 cycles plus one tick. Both bounds hold while the router port
-returns credits as fast as the evictions need them. At a port slower than the
-evictions, a flush that has taken its turn also waits for a free victim
-entry, and these come at the port's rate, so each expired entry ahead in the
-scan adds that wait to its 16 cycles. An age stops at 256 ticks, whatever the scrubber waits for
+returns credits faster than the evictions need them. At a port that is no
+faster than the evictions, each flush can also wait for the time that the
+router port takes to send 256 flits, until the pacing is lifted and a victim
+entry is free. An expired entry is then flushed within 128 cycles, plus that
+time, plus one tick after its timeout in a bank with idle lookup cycles, and
+in a busy bank each expired entry ahead of it in the scan can add 16 cycles
+plus that time. An age stops at 256 ticks, whatever the scrubber waits for
 and however long the router port holds its credits, so every
 ``TABLE_TIMEOUT`` from 0 to 255 works.
 
@@ -216,7 +221,9 @@ longer. A full table flushed
 into one-record packets (records for more than 16 nodes, or a short
 ``PACKET_TIMEOUT``) therefore takes about 3,400 cycles. In any case a flush
 completes within 128 x 16 cycles plus the time that the router port takes to
-accept its packets. Under the workload the tables evict in every cycle, so a
+accept its packets, and at a port that is no faster than the evictions each
+valid entry can add the time that the port takes to send 256 flits. Under the
+workload the tables evict in every cycle, so a
 flush takes the port capacity that the evictions leave and completes within
 2,000 cycles. A write of 1 while a flush is busy is ignored.
 

@@ -254,6 +254,19 @@ module rua_bank #(
         assign probe_age[position] = forward[position] ? written_age : window_age[position];
     end
 
+    // Mark the held copies of the window as they age
+    // An update kept in L, or sent back from P, keeps its copy of the window
+    // for as long as it waits, and the directory's marks never reach that
+    // copy. Each copy therefore takes its own mark at 256 ticks.
+    entry_t [3:0] held_window;
+
+    always_comb begin
+        held_window = probe;
+        for (int position = 0; position < 4; position++) begin
+            held_window[position].old = probe_age[position][8];
+        end
+    end
+
     // Compare with the updates in flight
     logic       match_p;
     logic       match_m;
@@ -433,7 +446,7 @@ module rua_bank #(
             lookup <= replay_request;
             window <= p_window;
         end else if (lookup_keep) begin
-            window <= probe;
+            window <= held_window;
         end else if (hold_valid) begin
             lookup <= hold;
             window <= read_window;
@@ -523,7 +536,7 @@ module rua_bank #(
     always_ff @(posedge clk) begin
         p_request <= lookup;
         p_position <= choice_position;
-        p_window <= probe;
+        p_window <= held_window;
         if (flush_issue) begin
             p_kind <= KIND_FLUSH;
             p_slot <= pending_slot;

@@ -964,16 +964,6 @@ module rua_packer #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            full_timer <= '0;
-        end else if (victims_full) begin
-            full_timer <= EVICT_HOLD;
-        end else if (full_timer != '0) begin
-            full_timer <= full_timer - 5'd1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
             flush_room <= 1'b0;
         end else begin
             flush_room <= (evict_timer == '0) || (full_timer != '0)
@@ -1000,6 +990,47 @@ module rua_packer #(
     assign issue_header = issue && !send_active;
     assign issue_data = issue && send_active;
     assign queue_pop = issue_header;
+
+    // Count the flits sent without a full turn of room
+    // A port exactly as fast as the evictions keeps the send queue long and
+    // fills no FIFO. Once the port has sent SATURATE_FLITS flits without the
+    // room staying open for the 16 cycles that a forced turn needs, the room
+    // opens as after a full FIFO. Under the workload the room opens for such
+    // turns well within that many flits, so this does not act there.
+    localparam logic [7:0] SATURATE_FLITS = 8'd192;
+    localparam logic [3:0] TURN_CYCLES = 4'd15;
+
+    logic [3:0] open_cycles;
+    logic [7:0] closed_flits;
+    logic       saturated;
+
+    always_ff @(posedge clk) begin
+        if (rst || !flush_room) begin
+            open_cycles <= '0;
+        end else if (open_cycles != TURN_CYCLES) begin
+            open_cycles <= open_cycles + 4'd1;
+        end
+    end
+
+    assign saturated = issue && (closed_flits == SATURATE_FLITS - 8'd1);
+
+    always_ff @(posedge clk) begin
+        if (rst || (flush_room && (open_cycles == TURN_CYCLES)) || saturated) begin
+            closed_flits <= '0;
+        end else if (issue) begin
+            closed_flits <= closed_flits + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            full_timer <= '0;
+        end else if (victims_full || saturated) begin
+            full_timer <= EVICT_HOLD;
+        end else if (full_timer != '0) begin
+            full_timer <= full_timer - 5'd1;
+        end
+    end
 
     // Read the row if the record count reaches it, and free it as it is read
     assign send_words = 5'(3 * send_count);
