@@ -194,7 +194,7 @@ set hold_ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoin
     -slack_max 0 -sort_by_slack]
 set clock_restored 0
 foreach path_end $hold_ends {
-    set start [sta::sta_to_db_pin [lindex [[$path_end path] pins] 0]]
+    set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
     if {$start eq "NULL"} {
         continue
     }
@@ -216,16 +216,18 @@ puts "$clock_restored clock cell swaps taken back on [llength $hold_ends] failin
 set swapped [dict merge $clock_swapped $swapped]
 
 # Mend the hold paths that still fail
-# The repair stage fixes hold on its own estimates, before every net is
-# routed again. On trial-5 seven functional paths at FF then read -4.5 to
-# -0.5 ps once extracted, into victim FIFO entries and a key macro's inputs.
+# The repair stage pads hold on the routing stage's extraction, before every
+# net is routed again, so a path can still read a little short here. On
+# trial-5, before that step, seven functional paths at FF read -4.5 to
+# -0.5 ps, into victim FIFO entries and a key macro's inputs.
 # On each failing path the SLVT data cells go back to LVT, and the LVT clock
-# gates ahead of the capturing register or macro take SLVT, so that its
-# clock comes earlier. Swaps on a setup path that then fails are taken back.
+# gates and delay buffers ahead of the capturing register or macro take SLVT,
+# so that its clock comes earlier. Swaps on a setup path that then fails are
+# taken back.
 proc clock_iterms {inst} {
     set found {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && ([[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK")} {
+        if {[$iterm getIoType] eq "INPUT" && ([[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK")} {
             lappend found $iterm
         }
     }
@@ -267,15 +269,13 @@ for {set round 1} {$round <= 3} {incr round} {
                 incr count [hold_swap $inst SL L]
             }
         }
-        set end [sta::sta_to_db_pin [lindex [[$path_end path] pins] end]]
+        set end [sta::sta_to_db_pin [get_property $path_end endpoint]]
         if {$end eq "NULL"} {
             continue
         }
         foreach iterm [clock_iterms [$end getInst]] {
             foreach inst [clock_path_cells [sta_pin $iterm]] {
-                if {[string match ICG* [[$inst getMaster] getName]]} {
-                    incr count [hold_swap $inst L SL]
-                }
+                incr count [hold_swap $inst L SL]
             }
         }
     }
@@ -292,7 +292,7 @@ set setup_ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoi
 set hold_restored 0
 foreach path_end $setup_ends {
     set cells [path_instances $path_end]
-    set end [sta::sta_to_db_pin [lindex [[$path_end path] pins] end]]
+    set end [sta::sta_to_db_pin [get_property $path_end endpoint]]
     if {$end ne "NULL"} {
         foreach iterm [clock_iterms [$end getInst]] {
             set cells [concat $cells [clock_path_cells [sta_pin $iterm]]]

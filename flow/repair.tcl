@@ -320,8 +320,43 @@ note [format "%d endpoints under the %.0f ps setup mark: %d with LVT cells left 
     [llength $skew_ends] [expr {1e12 * $setup_mark}] $skew_swappable [dict size $skew_candidates] $skew_no_room]
 set repair_setup [expr {[dict size $skew_candidates] > 0}]
 
+# Register and macro inputs short of the data hold mark
+# The routing stage repairs hold on global-route estimates. On trial-5 this
+# extraction read -5.4 to -0.1 ps at FF on twelve endpoints, victim FIFO entry
+# words and a key register file's inputs, whose capturing clocks came later
+# once routed. Each such pin gets delay cells ahead of it, about 15 ps each at
+# FF, where its setup slack at SS has room for 40 ps a cell and the setup
+# mark. The lane capture flops have their own step above.
+set data_hold_mark 5.0
+set data_hold_cell_setup 40.0
+set data_hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max [sta::time_sta_ui [expr {1e-12 * $data_hold_mark}]] -sort_by_slack] {
+    set db_pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$db_pin ne "NULL"} {
+        lappend data_hold_ends $db_pin [expr {1e12 * [$path_end slack]}]
+    }
+}
+set short_data {}
+set data_no_room 0
+foreach {iterm slack} $data_hold_ends {
+    set plain [string map {\\ {}} [[$iterm getInst] getName]]
+    if {[regexp {^g_lane\[\d\]\.u_lane_rx/(rise|fall)_data\[} $plain]} {
+        continue
+    }
+    set count [expr {int(ceil(($data_hold_mark - $slack) / 15.0))}]
+    set setup [get_property [sta_pin $iterm] slack_max]
+    if {![string is double -strict $setup] || $setup < $count * $data_hold_cell_setup + 1e12 * $setup_mark} {
+        incr data_no_room
+        note [format "data hold %s/%s: hold slack %.1f ps, setup slack %s ps leaves no room for %d delay cells" \
+            $plain [[$iterm getMTerm] getName] $slack $setup $count]
+        continue
+    }
+    lappend short_data $iterm $slack $count
+}
+
 # Leave the routed database as it is when nothing is over a mark
-if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops] && ![llength $short_heads] && !$repair_setup} {
+if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops] && ![llength $short_heads] && ![llength $short_data] && !$repair_setup} {
     note "0 signal nets split, 0 clock leaves given a twin, 0 lane capture flops padded, 0 buffers"
     note "nothing over the marks, no routing"
     close $log
@@ -435,6 +470,26 @@ foreach {name slack} $short_heads {
     note [format "scan head %s: shift hold slack %.1f ps, %d %s ahead of its loads" \
         $name $slack $count [$head_cell getName]]
 }
+
+# Data hold: delay cells ahead of each short register or macro input
+set data_pads 0
+foreach {iterm slack count} $short_data {
+    set inst [$iterm getInst]
+    set location [centre $inst]
+    if {[string match fakeregfile* [[$inst getMaster] getName]]} {
+        set box [$iterm getBBox]
+        set location [list [expr {[$box xMin] - 2 * [$head_cell getWidth]}] [$box yMin]]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set branch [add_buffer $head_cell [$iterm getNet] $location holdpad SIGNAL]
+        move_loads [list $iterm] $branch
+        incr data_pads
+    }
+    note [format "data hold %s/%s: hold slack %.1f ps, %d %s ahead of it" \
+        [string map {\\ {}} [$inst getName]] [[$iterm getMTerm] getName] $slack $count [$head_cell getName]]
+}
+note [format "data hold: %d pins under the %.0f ps mark, %d padded with %d delay cells, %d without setup room" \
+    [expr {[llength $data_hold_ends] / 2}] $data_hold_mark [expr {[llength $short_data] / 3}] $data_pads $data_no_room]
 note [format "%d signal nets split, %d clock leaves given a twin, %d lane capture flops padded, %d scan head delay cells, %d buffers" \
     [expr {[llength $signal_nets] / 2}] [expr {[llength $clock_nets] / 2}] $padded $head_pads $added]
 
