@@ -175,9 +175,8 @@ found unless the victim FIFO is full. When it takes a busy L, the update in L
 stays there and the queue is not popped for that cycle. The packer holds
 ``flush_room`` high unless a table has evicted in the last 32 cycles, no
 victim FIFO has been full in the last 32 cycles, the router port has not sent
-192 flits since the flag was last high for 16 cycles in a row, and more than
-four records wait in its victim FIFOs or six closed packets wait for the
-router port.
+192 flits in a row with the flag low, and more than four records wait in its
+victim FIFOs or six closed packets wait for the router port.
 
 A flush clears the valid bit in L, reads both words with the pending-data rule
 and pushes the entry in W. It therefore includes every update in P, M and W to

@@ -176,8 +176,8 @@ that the evictions leave. While any table has evicted in the last 32 cycles, a
 flush waits until at most four records wait in the victim FIFOs and fewer than
 six closed packets wait for the router port. This pacing is lifted when the
 router port is no faster than the evictions: when a victim FIFO has been
-full, and when the port has sent 192 flits without the pacing letting flushes
-through for 16 cycles in a row. The evictions then already wait for the packer
+full, and when the port has sent 192 flits while the pacing held every flush
+back. The evictions then already wait for the packer
 or for the port, so a flush takes its turn with them, and updates that the
 packer cannot take are dropped and counted. Each case lifts the pacing from
 the 2nd to the 32nd cycle after it, and the eviction window also covers the
@@ -198,7 +198,9 @@ router port takes to send 256 flits, until the pacing is lifted and a victim
 entry is free. An expired entry is then flushed within 128 cycles, plus that
 time, plus one tick after its timeout in a bank with idle lookup cycles, and
 in a busy bank each expired entry ahead of it in the scan can add 16 cycles
-plus that time. An age stops at 256 ticks, whatever the scrubber waits for
+plus that time. A busy bank's turn needs 16 cycles in which the packer had
+room, and a pacing that lifts for single cycles in that time gives one of
+them each time, so each such wait can then repeat up to 16 times. An age stops at 256 ticks, whatever the scrubber waits for
 and however long the router port holds its credits, so every
 ``TABLE_TIMEOUT`` from 0 to 255 works.
 

@@ -221,15 +221,14 @@ workload flushes gave the same figures with and without the rule.
 
 A port exactly as fast as the evictions fills no FIFO: the send queue stays
 at six or more closed packets, and the flag would stay low for as long as the
-traffic lasts. The packer therefore counts the flits sent since the flag was
-last high for 16 cycles in a row, which is a full forced turn for a bank. When
-the count reaches 192, the flag is held high as after a full FIFO, from the
-2nd to the 32nd cycle after that flit, and the count starts again. A busy
-bank's flush then gets its forced turn within the time that the port takes to
-send 192 flits and 32 cycles more. Under the workload the flag was low for at
-most 87 flits in a row, during the workload flushes of the bench's ``flush``
-run, and never in its ``workload`` and ``rotation`` runs, so the count never
-reaches 192 there.
+traffic lasts. The packer therefore counts the flits sent while the flag is
+low. When the count reaches 192, the flag is held high as after a full FIFO,
+from the 2nd to the 32nd cycle after that flit, and the count starts again.
+A busy bank's flush then gets its forced turn within the time that the port
+takes to send 192 flits and 32 cycles more. Under the workload, with its
+flushes, the flag was low for at most 104 flits in a row in the bench's
+``flush`` run on seeds 3, 5, 7, 11 and 21, and for at most one flit in its
+``workload`` and ``rotation`` runs, so the count does not reach 192 there.
 
 Status
 ------

@@ -991,31 +991,20 @@ module rua_packer #(
     assign issue_data = issue && send_active;
     assign queue_pop = issue_header;
 
-    // Count the flits sent without a full turn of room
+    // Count the flits sent while the room is closed
     // A port exactly as fast as the evictions keeps the send queue long and
-    // fills no FIFO. Once the port has sent SATURATE_FLITS flits without the
-    // room staying open for the 16 cycles that a forced turn needs, the room
-    // opens as after a full FIFO. Under the workload the room opens for such
-    // turns well within that many flits, so this does not act there.
+    // fills no FIFO. Once the port has sent SATURATE_FLITS flits with the room
+    // closed, the room opens as after a full FIFO. Under the workload,
+    // flushes included, the room closed for at most 104 flits in a row.
     localparam logic [7:0] SATURATE_FLITS = 8'd192;
-    localparam logic [3:0] TURN_CYCLES = 4'd15;
 
-    logic [3:0] open_cycles;
     logic [7:0] closed_flits;
     logic       saturated;
-
-    always_ff @(posedge clk) begin
-        if (rst || !flush_room) begin
-            open_cycles <= '0;
-        end else if (open_cycles != TURN_CYCLES) begin
-            open_cycles <= open_cycles + 4'd1;
-        end
-    end
 
     assign saturated = issue && (closed_flits == SATURATE_FLITS - 8'd1);
 
     always_ff @(posedge clk) begin
-        if (rst || (flush_room && (open_cycles == TURN_CYCLES)) || saturated) begin
+        if (rst || flush_room || saturated) begin
             closed_flits <= '0;
         end else if (issue) begin
             closed_flits <= closed_flits + 8'd1;
