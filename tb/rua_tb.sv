@@ -177,6 +177,10 @@ module rua_tb;
                                  test_ageing_slow_port();
                                  test_ageing_stall();
                                  test_evict_after_wrap();
+                                 test_ageing_equal_port();
+                             end
+            "ageing_rules":  begin
+                                 test_ageing_equal_port();
                              end
             "evict":         test_evict();
             "flush":         begin

@@ -1205,3 +1205,306 @@
         drain();
         check_accounting(1'b1, 0);
     endtask
+
+    // Flits that the router port can send while a flush waits for room, at
+    // a port that is not faster than the evictions
+    localparam int PORT_WAIT_FLITS = 160;
+
+    // Router port as fast as the evictions: two credits, each on rtr_credit
+    // four cycles after its flit, one seven-flit packet every 28 cycles
+    localparam int EQUAL_PORT_CREDITS = 2;
+    localparam int EQUAL_PORT_DELAY = 4;
+    localparam int PACED_WINDOWS = 8;
+
+    bit     pacing = 1'b0;
+    int     paced_bank;
+    int     paced_home [PACED_WINDOWS];
+    longint paced_keys;
+
+    // Shuffle with the bench's generator, so that the order follows the seed
+    function automatic void shuffle_by_seed(ref int values [$]);
+        int other;
+        int value;
+        for (int i = values.size() - 1; i > 0; i--) begin
+            other = random_below(i + 1);
+            value = values[i];
+            values[i] = values[other];
+            values[other] = value;
+        end
+    endfunction
+
+    // New key of the paced windows, in turn
+    function automatic update_t paced_update();
+        update_t update;
+        update = window_update(paced_bank, paced_home[paced_keys % PACED_WINDOWS]);
+        paced_keys++;
+        return update;
+    endfunction
+
+    // Send one new key each time a packet has left the port
+    task automatic pace_by_packets();
+        longint seen;
+        seen = packets_seen;
+        while (pacing) begin
+            @(posedge core_clk);
+            while (pacing && seen < packets_seen) begin
+                offer(paced_update());
+                seen++;
+            end
+        end
+    endtask
+
+    // Show the paced traffic so far. One-record packets leave the records
+    // waiting in the packer equal to the packets in its send queue, give or
+    // take the one on the port.
+    task automatic show_paced_state(string what);
+        logic [31:0] evictions;
+        logic [31:0] flushes;
+        longint      seen_before;
+        reg_read(REG_FLUSHES, flushes);
+        seen_before = records_seen;
+        reg_read(REG_EVICTIONS, evictions);
+        note($sformatf("equal port, %s: %0d paced keys, %0d evictions, %0d flushes, %0d to %0d records waiting in the packer",
+                       what, paced_keys, evictions, flushes, longint'(evictions) + longint'(flushes) - records_seen,
+                       longint'(evictions) + longint'(flushes) - seen_before));
+    endtask
+
+    // Ageing and a flush command at a router port exactly as fast as the
+    // evictions. Eight windows of one bank are filled, ten new keys of those
+    // windows follow in ten cycles, and from then on one more comes each
+    // time a packet has left the port. Each of them misses a full window
+    // and evicts, so the evictions come at the port's rate, the send queue
+    // stays about nine packets long and no victim FIFO fills. Key X goes
+    // 600 cycles later into an empty window of another bank, which is idle.
+    // A flush command follows X's record. The paced keys run throughout.
+    // The paced windows' entries outlive TABLE_TIMEOUT, so once the banks
+    // get room to flush, some later keys insert into the freed slots.
+    //
+    // X must reach the router within the following, counted from the cycle
+    // in which it was sent:
+    //
+    //   skew_max + 48                   to the lookup stage
+    //   (TABLE_TIMEOUT + 1) x 64 + 64   its timeout and one tick
+    //   128 + 16                        the scan of an idle bank
+    //   PORT_WAIT_FLITS flits           the wait for room at this port
+    //   33 x 7 flits                    32 packets ahead of it and its own
+    //   PACKET_TIMEOUT + 1              the close of its packet
+    //   300                             headroom
+    //
+    // The flits are counted at the port rate measured before X is sent,
+    // about 4 cycles each. The flush must complete within 16 cycles and
+    // PORT_WAIT_FLITS flits for each valid entry at the write, then 33 x 7
+    // flits and 1,000 cycles, with the paced keys still running.
+    task automatic test_ageing_equal_port();
+        localparam int NODES = 16;
+        localparam int BURST = 10;
+        localparam int RATE_START = 100;
+        localparam int X_DELAY = 600;
+        localparam int HEADROOM = 300;
+        localparam int FLUSH_HEADROOM = 1000;
+        update_t     x_key;
+        update_t     fill [$];
+        logic [31:0] dropped;
+        logic [31:0] evictions;
+        logic [31:0] flushes;
+        logic [31:0] inserts;
+        logic [31:0] status;
+        longint      offered_before;
+        longint      paced_start;
+        longint      rate_flits;
+        longint      rate_cycle;
+        longint      sent;
+        longint      arrival;
+        longint      bound;
+        longint      entries;
+        longint      flush_limit;
+        longint      write_ack;
+        longint      traffic_end;
+        longint      port_wait_cycles;
+        longint      backlog_cycles;
+        real         flit_cycles;
+        int          timeout;
+        int          x_bank;
+        int          x_home;
+        int          offset;
+        int          held;
+        int          rows [$];
+        int          nodes [$];
+        watchdog_cycles = cycle + 45000;
+        power_on();
+        tick_origin = core_release_cycle + 4;
+        lookup_latency = skew_max + 14;
+        credit_delay = EQUAL_PORT_DELAY;
+        bring_up('0, EQUAL_PORT_CREDITS);
+        timeout = 4 + random_below(9);
+        reg_write(REG_TABLE_TIMEOUT, 32'(timeout));
+        reg_write(REG_PACKET_TIMEOUT, 32'd1);
+        write_ctrl(CTRL_AGE_EN);
+
+        // Place the paced windows and X
+        paced_bank = random_below(BANKS);
+        x_bank = (paced_bank + 1 + random_below(BANKS - 1)) % BANKS;
+        x_home = random_below(SLOTS);
+        for (int row = 0; row < SLOTS / WINDOW; row++) begin
+            rows.push_back(row);
+        end
+        shuffle_by_seed(rows);
+        offset = random_below(WINDOW);
+        for (int w = 0; w < PACED_WINDOWS; w++) begin
+            paced_home[w] = (WINDOW * rows[w] + offset) % SLOTS;
+        end
+        note($sformatf("equal port: %0d credits, each back %0d cycles after its flit, TABLE_TIMEOUT %0d, windows of bank %0d at slots %0d %0d %0d %0d %0d %0d %0d %0d, X at slot %0d of bank %0d",
+                       EQUAL_PORT_CREDITS, EQUAL_PORT_DELAY, timeout, paced_bank, paced_home[0], paced_home[1],
+                       paced_home[2], paced_home[3], paced_home[4], paced_home[5], paced_home[6], paced_home[7], x_home,
+                       x_bank));
+
+        // Fill the windows within one tick. Home entries go first at a tie,
+        // so the nodes make the first ten victims one packet each.
+        for (int node = 0; node < NODES; node++) begin
+            nodes.push_back(node);
+        end
+        shuffle_by_seed(nodes);
+        for (int w = 0; w < PACED_WINDOWS; w++) begin
+            for (int position = 0; position < WINDOW; position++) begin
+                window_fingerprint = (window_fingerprint + 1 + random_below(8)) % 256;
+                fill.push_back(placed_update(paced_bank, paced_home[w], window_fingerprint, 2'(random_below(4)),
+                                             nodes[(w + PACED_WINDOWS * position) % NODES]));
+            end
+        end
+        wait_table_time((table_time() / TICK_CYCLES + 1) * TICK_CYCLES + 8);
+        foreach (fill[i]) begin
+            offer(fill[i]);
+        end
+        wait_offered(16);
+        wait_router_quiet(16);
+        record_log.delete();
+        record_logging = 1'b1;
+
+        // Ten evicting keys, then one for each packet sent
+        paced_keys = 0;
+        for (int i = 0; i < BURST; i++) begin
+            offer(paced_update());
+        end
+        pacing = 1'b1;
+        fork
+            pace_by_packets();
+        join_none
+        paced_start = cycle;
+
+        // Measure the port
+        wait_cycles(RATE_START);
+        rate_flits = flits_seen;
+        rate_cycle = cycle;
+        wait_cycles(X_DELAY - RATE_START);
+        if (flits_seen == rate_flits) begin
+            abort_run($sformatf("equal port: no flit sent in %0d cycles of paced keys", cycle - rate_cycle));
+        end
+        flit_cycles = real'(cycle - rate_cycle) / real'(flits_seen - rate_flits);
+        port_wait_cycles = longint'($ceil(real'(PORT_WAIT_FLITS) * flit_cycles));
+        backlog_cycles = longint'($ceil(33.0 * real'(FLITS_PER_PACKET) * flit_cycles));
+        note($sformatf("equal port: one flit every %0.2f cycles, %0d paced keys in %0d cycles", flit_cycles, paced_keys,
+                       cycle - paced_start));
+
+        // Send X into its empty window
+        x_key = placed_update(x_bank, x_home, random_below(256), 2'(random_below(4)), random_below(NODES));
+        sender.offer_log.delete();
+        sender.offer_logging = 1'b1;
+        offer(x_key);
+        do begin
+            @(posedge core_clk);
+        end while (offer_cycle_of(x_key) < 0);
+        sender.offer_logging = 1'b0;
+        sent = offer_cycle_of(x_key);
+        bound = sent + skew_max + 48 + longint'(timeout + 1) * TICK_CYCLES + TICK_CYCLES + 128 + 16 + port_wait_cycles
+                + backlog_cycles + longint'(packet_timeout_value) + 1 + HEADROOM;
+
+        // Wait for X's record with the paced keys running
+        show_paced_state("X sent");
+        do begin
+            wait_cycles(16);
+            arrival = record_cycle_of(x_key);
+        end while (arrival < 0 && cycle < bound);
+        show_paced_state("X checked");
+        if (arrival < 0) begin
+            fail($sformatf("equal port: X, key %h op %0d at slot %0d of bank %0d, sent at cycle %0d, has no record %0d cycles later with the paced keys running, bound %0d",
+                           x_key.key, x_key.op, x_home, x_bank, sent, cycle - sent, bound - sent));
+        end else if (arrival < sent + longint'(timeout) * TICK_CYCLES) begin
+            fail($sformatf("equal port: X reached the router %0d cycles after it was sent, before its timeout of %0d cycles",
+                           arrival - sent, timeout * TICK_CYCLES));
+        end else if (arrival > bound) begin
+            fail($sformatf("equal port: X reached the router %0d cycles after it was sent, bound %0d", arrival - sent,
+                           bound - sent));
+        end else begin
+            note($sformatf("equal port: X reached the router %0d cycles after it was sent, bound %0d", arrival - sent,
+                           bound - sent));
+        end
+
+        // Count the valid entries, then flush with the paced keys running.
+        // Removals read before the inserts, and the keys sent from then to
+        // the write, give an upper bound. No entry lies outside the paced
+        // windows and X.
+        reg_read(REG_EVICTIONS, evictions);
+        reg_read(REG_FLUSHES, flushes);
+        offered_before = sender.offered_updates;
+        reg_read(REG_INSERTS, inserts);
+        flush_command();
+        write_ack = flush_write_ack;
+        entries = longint'(inserts) - longint'(evictions) - longint'(flushes) + sender.offered_updates - offered_before;
+        held = PACED_WINDOWS * WINDOW + int'(record_cycle_of(x_key) < 0);
+        if (entries > longint'(held)) begin
+            entries = held;
+        end
+        flush_limit = entries * (16 + port_wait_cycles) + backlog_cycles + FLUSH_HEADROOM;
+        do begin
+            reg_read(REG_STATUS, status);
+        end while (status[2] === 1'b1 && cycle - write_ack < flush_limit);
+        if (status[2] === 1'b1) begin
+            fail($sformatf("equal port: STATUS.FLUSH_BUSY still set %0d cycles after CTRL.FLUSH was written at cycle %0d with %0d valid entries, bound %0d",
+                           cycle - write_ack, write_ack, entries, flush_limit));
+        end else begin
+            note($sformatf("equal port: STATUS.FLUSH_BUSY clear %0d cycles after CTRL.FLUSH was written with %0d valid entries, bound %0d",
+                           access_request_cycle - write_ack, entries, flush_limit));
+        end
+
+        // Stop the paced keys and let the flush complete
+        pacing = 1'b0;
+        traffic_end = cycle;
+        wait_offered();
+        while (status[2] === 1'b1 && cycle - traffic_end < FLUSH_ABORT_CYCLES) begin
+            reg_read(REG_STATUS, status);
+        end
+        if (status[2] === 1'b1) begin
+            abort_run($sformatf("equal port: flush never completes, STATUS.FLUSH_BUSY set %0d cycles after the write",
+                                cycle - write_ack));
+        end
+        if (traffic_end - write_ack >= flush_limit) begin
+            note($sformatf("equal port: STATUS.FLUSH_BUSY cleared %0d cycles after the paced keys stopped", cycle - traffic_end));
+        end
+
+        // No drop in the whole test
+        reg_read(REG_UPDATES_DROPPED, dropped);
+        reg_read(REG_EVICTIONS, evictions);
+        check(dropped == 0, $sformatf("equal port: %0d updates dropped at a port as fast as the evictions", dropped));
+        note($sformatf("equal port: %0d paced keys in %0d cycles, %0d evictions, %0d dropped", paced_keys,
+                       traffic_end - paced_start, evictions, dropped));
+
+        // Drain without the flush bound, which assumes a port of one flit
+        // per cycle
+        expected_drops = 0;
+        flush_command();
+        flush_complete(1'b0);
+        wait_router_quiet();
+        record_logging = 1'b0;
+
+        // Show when a late X left
+        if (arrival < 0) begin
+            arrival = record_cycle_of(x_key);
+            if (arrival >= 0) begin
+                note($sformatf("equal port: X reached the router %0d cycles after it was sent, with the paced keys stopped at cycle %0d",
+                               arrival - sent, traffic_end));
+            end
+        end
+        check_accounting(1'b1, 0);
+        credit_delay = CREDIT_DELAY;
+    endtask
+
