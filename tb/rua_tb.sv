@@ -178,9 +178,11 @@ module rua_tb;
                                  test_ageing_stall();
                                  test_evict_after_wrap();
                                  test_ageing_equal_port();
+                                 test_evict_kept_window();
                              end
             "ageing_rules":  begin
                                  test_ageing_equal_port();
+                                 test_evict_kept_window();
                              end
             "evict":         test_evict();
             "flush":         begin

@@ -1508,3 +1508,194 @@
         credit_delay = CREDIT_DELAY;
     endtask
 
+    // Router port of the kept-window test: twelve credits, each on
+    // rtr_credit five cycles after its flit
+    localparam int KEPT_CREDITS = 12;
+    localparam int KEPT_DELAY = 5;
+
+    // An update held in L must see the ages of its window stop at 256
+    // ticks. With ageing off, key A goes alone into window W of bank b at
+    // time 0, so it sits at W's home. About 100 ticks later keys B, C and D
+    // fill W, and windows V of bank b and U of bank c get four keys each.
+    // At about 190 ticks, with the port idle, the router stops returning
+    // credits. Sixty new keys of U fill the packet descriptors and bank c's
+    // victim FIFO, and the last of them are dropped. Eight new keys of V
+    // then fill bank b's victim FIFO, and key Z of W, sent at about 236
+    // ticks, waits in L for a victim entry. The credits flow again at about
+    // 530 ticks, some 21,700 cycles into the stall. A's 9-bit age has then
+    // come round past 512 and B, C and D are about 430 ticks old, so all
+    // four count as 256 ticks old and Z must evict A, the lowest probe
+    // position. B, C and D stay until the final flush.
+    task automatic test_evict_kept_window();
+        localparam int U_KEYS = 60;
+        localparam int V_KEYS = 8;
+        update_t     w_keys [WINDOW];
+        update_t     z_key;
+        update_t     v_keys [$];
+        update_t     u_keys [$];
+        logic [31:0] dropped;
+        logic [31:0] accepted [2];
+        logic [31:0] inserts [2];
+        logic [31:0] evictions [2];
+        longint      start;
+        longint      stall_cycle;
+        longint      release_cycle;
+        int          fill_ticks;
+        int          stall_ticks;
+        int          z_ticks;
+        int          release_ticks;
+        int          w_bank;
+        int          u_bank;
+        int          w_home;
+        int          v_home;
+        int          u_home;
+        int          moved;
+        int          evicted;
+        string       names [WINDOW];
+        watchdog_cycles = cycle + 45000;
+        names = '{"A", "B", "C", "D"};
+        power_on();
+        tick_origin = core_release_cycle + 4;
+        lookup_latency = skew_max + 14;
+        credit_delay = KEPT_DELAY;
+        bring_up('0, KEPT_CREDITS);
+        reg_write(REG_PACKET_TIMEOUT, 32'd1);
+
+        // Draw the banks, windows and times
+        w_bank = random_below(BANKS);
+        u_bank = (w_bank + 1 + random_below(BANKS - 1)) % BANKS;
+        w_home = random_below(SLOTS);
+        v_home = (w_home + WINDOW + random_below(SLOTS - 2 * WINDOW + 1)) % SLOTS;
+        u_home = random_below(SLOTS);
+        fill_ticks = 96 + random_below(9);
+        stall_ticks = 186 + random_below(9);
+        z_ticks = 232 + random_below(9);
+        release_ticks = 524 + random_below(13);
+        note($sformatf("kept window: W at slot %0d and V at slot %0d of bank %0d, U at slot %0d of bank %0d; B, C and D at %0d ticks, stall at %0d, Z at %0d, credits back at %0d",
+                       w_home, v_home, w_bank, u_home, u_bank, fill_ticks, stall_ticks, z_ticks, release_ticks));
+
+        // Make W's keys one after the other, so that their fingerprints differ
+        for (int i = 0; i < WINDOW; i++) begin
+            w_keys[i] = window_update(w_bank, w_home);
+        end
+        z_key = window_update(w_bank, w_home);
+        for (int i = 0; i < WINDOW + V_KEYS; i++) begin
+            v_keys.push_back(window_update(w_bank, v_home));
+        end
+        for (int i = 0; i < WINDOW + U_KEYS; i++) begin
+            u_keys.push_back(window_update(u_bank, u_home));
+        end
+        record_log.delete();
+        record_logging = 1'b1;
+
+        // A at time 0
+        start = (table_time() / TICK_CYCLES + 2) * TICK_CYCLES;
+        wait_table_time(start + 28);
+        offer(w_keys[0]);
+
+        // B, C and D, and the first keys of V and U
+        wait_table_time(start + fill_ticks * TICK_CYCLES + 28);
+        for (int i = 1; i < WINDOW; i++) begin
+            offer(w_keys[i]);
+        end
+        for (int i = 0; i < WINDOW; i++) begin
+            offer(v_keys[i]);
+            offer(u_keys[i]);
+        end
+        wait_offered(16);
+
+        // Stop the credits at an idle port
+        wait_table_time(start + stall_ticks * TICK_CYCLES + 28);
+        wait_router_quiet(16);
+        check(record_log.size() == 0,
+              $sformatf("kept window: %0d records before any window overflowed, with ageing off", record_log.size()));
+        credit_hold = 1'b1;
+        credit_allowance = 0;
+        stall_cycle = cycle;
+
+        // Overflow U until bank c drops
+        for (int i = WINDOW; i < WINDOW + U_KEYS; i++) begin
+            offer(u_keys[i]);
+        end
+        wait_offered(100);
+        reg_read(REG_UPDATES_DROPPED, dropped);
+        note($sformatf("kept window: %0d of %0d new keys of U dropped with the credits withheld", dropped, U_KEYS));
+        check(dropped > 0, "kept window: no new key of U dropped, so bank c's victim FIFO never filled");
+
+        // Fill bank b's victim FIFO, one eviction at a time
+        reg_read(REG_EVICTIONS, evictions[0]);
+        for (int i = WINDOW; i < WINDOW + V_KEYS; i++) begin
+            offer(v_keys[i]);
+            wait_offered(40);
+            reg_read(REG_EVICTIONS, evictions[1]);
+            check(evictions[1] == evictions[0] + 1,
+                  $sformatf("kept window: EVICTIONS rose by %0d for new key %0d of V", evictions[1] - evictions[0],
+                            i - WINDOW + 1));
+            evictions[0] = evictions[1];
+        end
+        moved = 0;
+        foreach (v_keys[i]) begin
+            moved += int'(record_index_of(v_keys[i]) >= 0);
+        end
+        check(moved == 0, $sformatf("kept window: %0d victims of V reached the router with the credits withheld", moved));
+        note($sformatf("kept window: bank %0d's victim FIFO holds the %0d victims of V", w_bank, V_KEYS));
+
+        // Z waits in L for a victim entry
+        wait_table_time(start + z_ticks * TICK_CYCLES + 28);
+        reg_read(REG_UPDATES_ACCEPTED, accepted[0]);
+        reg_read(REG_INSERTS, inserts[0]);
+        offer(z_key);
+        wait_offered(100);
+        reg_read(REG_UPDATES_ACCEPTED, accepted[1]);
+        reg_read(REG_INSERTS, inserts[1]);
+        reg_read(REG_EVICTIONS, evictions[1]);
+        check(accepted[1] == accepted[0] + 1, $sformatf("kept window: UPDATES_ACCEPTED rose by %0d for Z", accepted[1] - accepted[0]));
+        check(inserts[1] == inserts[0] && evictions[1] == evictions[0],
+              $sformatf("kept window: INSERTS rose by %0d and EVICTIONS by %0d for Z with bank %0d's victim FIFO full",
+                        inserts[1] - inserts[0], evictions[1] - evictions[0], w_bank));
+
+        // Return the credits once A is past 512 ticks
+        wait_table_time(start + release_ticks * TICK_CYCLES - 200);
+        reg_read(REG_EVICTIONS, evictions[1]);
+        check(evictions[1] == evictions[0],
+              $sformatf("kept window: EVICTIONS rose by %0d in the stall after Z was sent", evictions[1] - evictions[0]));
+        wait_table_time(start + release_ticks * TICK_CYCLES + 28);
+        credit_hold = 1'b0;
+        release_cycle = cycle;
+        note($sformatf("kept window: credits returned after %0d cycles", release_cycle - stall_cycle));
+        wait_router_quiet(200);
+
+        // Z must have evicted A and kept B, C and D
+        evicted = -1;
+        moved = 0;
+        for (int i = 0; i < WINDOW; i++) begin
+            if (record_index_of(w_keys[i]) >= 0) begin
+                evicted = (evicted < 0) ? i : evicted;
+                moved++;
+            end
+        end
+        if (moved != 1) begin
+            fail($sformatf("kept window: %0d entries of W reached the router for Z, one expected", moved));
+        end else if (evicted != 0) begin
+            fail($sformatf("kept window: Z evicted %s at position %0d, about %0d ticks old, and kept A at the home slot, about %0d ticks old",
+                           names[evicted], evicted, release_ticks - fill_ticks, release_ticks));
+        end else begin
+            check(record_log[record_index_of(w_keys[0])].value == w_keys[0].operand,
+                  $sformatf("kept window: A evicted with value %h, expected %h", record_log[record_index_of(w_keys[0])].value,
+                            w_keys[0].operand));
+            note($sformatf("kept window: Z evicted A, about %0d ticks old, and kept B, C and D, about %0d ticks old",
+                           release_ticks, release_ticks - fill_ticks));
+        end
+
+        // B, C and D leave in the final flush
+        expected_drops = dropped;
+        drain();
+        for (int i = 1; i < WINDOW; i++) begin
+            check(expected_table.records_of(w_keys[i].key, w_keys[i].op) == 1,
+                  $sformatf("kept window: %s has %0d records after the final flush", names[i],
+                            expected_table.records_of(w_keys[i].key, w_keys[i].op)));
+        end
+        record_logging = 1'b0;
+        check_accounting(1'b0, 0);
+        credit_delay = CREDIT_DELAY;
+    endtask
