@@ -169,8 +169,7 @@ be met, and a medium one leaves a check or a margin short.
      - |packets|
 
 The flush pacing at a slow router port and the age marker were reviewed in
-the same way after they were built. Faults DR-17 and DR-18 are open in this
-release (README, Open).
+the same way after they were built.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +189,11 @@ release (README, Open).
        entry in an idle bank and a flush command wait for as long as the
        traffic lasts.
      - high
-     - None in this release. A turn for a flush that has waited long with
-       ``flush_room`` low would cover it, and must leave the workload's
-       flushes within the spare eighth of the port.
-     - no test
+     - The packer counts the flits sent while ``flush_room`` is low and, at
+       192, holds it high for 31 cycles, as after a full FIFO. Under the
+       workload the flag is low for at most 104 flits in a row, so the rule
+       does not act there.
+     - |combine| (``test_ageing_equal_port``)
    * - DR-18
      - An update kept in L keeps the window that it read. With the credits
        withheld and the victim FIFO full, an evicting update that waits in L
@@ -201,9 +201,9 @@ release (README, Open).
        so an entry past 512 ticks reads young there and a younger one is
        evicted.
      - medium
-     - None in this release. Forwarding the landing mark into the kept
-       window would close it.
-     - no test
+     - Each slot of the window kept in L, and of P's copy for a replay,
+       takes its own old mark when its age reaches 256 ticks.
+     - |combine| (``test_evict_kept_window``)
    * - DR-19
      - Under the workload the packer intake stops for about 16 cycles while
        a flush command closes the open packets, and eight evictions of one

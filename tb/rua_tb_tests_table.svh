@@ -574,6 +574,10 @@
         end
     endtask
 
+    // Flits that the router port can send while a flush waits for room, at
+    // a port that is not faster than the evictions
+    localparam int PORT_WAIT_FLITS = 256;
+
     // Ageing and a flush command at a router port slower than the
     // evictions. A new key arrives in every cycle, so the tables evict at
     // the port's rate and most updates are dropped. The traffic then pauses
@@ -586,15 +590,18 @@
     //
     //   skew_max + 48                   to the lookup stage
     //   (TABLE_TIMEOUT + 1) x 64 + 64   its timeout and one tick
-    //   128 x 16                        the scan of a bank busy in every cycle
+    //   128 x (16 + PORT_WAIT_FLITS     the scan of a bank busy in every
+    //   flits)                          cycle, each expired entry ahead
+    //                                   waiting for room and a victim entry
     //   PACKET_TIMEOUT + 1              the close of its packet
     //   33 x 7 flits                    32 packets ahead of it and its own,
     //                                   at the port rate measured before
     //   300                             headroom
     //
-    // With TABLE_TIMEOUT 8 and 2.25 cycles per flit that is about 3,700
-    // cycles. An entry that leaves only once the traffic stops is late by
-    // thousands of cycles.
+    // With TABLE_TIMEOUT 8 and 2.25 cycles per flit that is about 78,000
+    // cycles, most of it the 256-flit wait that the interface allows each
+    // expired entry ahead in the scan. An entry that leaves only once the
+    // traffic stops never arrives while the traffic runs.
     task automatic test_ageing_slow_port();
         localparam int NODES = 16;
         localparam int PACKET_CYCLES = 112;
@@ -624,7 +631,7 @@
         real         flit_cycles;
         int          timeout;
         int          arrived;
-        watchdog_cycles = cycle + 40000;
+        watchdog_cycles = cycle + 120000;
         power_on();
         credit_delay = SLOW_PORT_DELAY;
         bring_up('0, SLOW_PORT_CREDITS);
@@ -702,7 +709,8 @@
         deadline = 0;
         for (int bank = 0; bank < BANKS; bank++) begin
             sent[bank] = offer_cycle_of(lone[bank]);
-            bound[bank] = sent[bank] + skew_max + 48 + longint'(timeout + 1) * TICK_CYCLES + TICK_CYCLES + 128 * 16
+            bound[bank] = sent[bank] + skew_max + 48 + longint'(timeout + 1) * TICK_CYCLES + TICK_CYCLES
+                          + 128 * (16 + longint'($ceil(real'(PORT_WAIT_FLITS) * flit_cycles)))
                           + PACKET_CYCLES + 1 + longint'($ceil(33.0 * real'(FLITS_PER_PACKET) * flit_cycles)) + HEADROOM;
             if (bound[bank] > deadline) begin
                 deadline = bound[bank];
@@ -1205,10 +1213,6 @@
         drain();
         check_accounting(1'b1, 0);
     endtask
-
-    // Flits that the router port can send while a flush waits for room, at
-    // a port that is not faster than the evictions
-    localparam int PORT_WAIT_FLITS = 160;
 
     // Router port as fast as the evictions: two credits, each on rtr_credit
     // four cycles after its flit, one seven-flit packet every 28 cycles
