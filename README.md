@@ -18,56 +18,33 @@ outlines (`make final-picture`). The placed cells coloured by unit are in
 
 ## Status
 
-**Main (d8bb0f0, stage scripts as at 2e1d192): not signed off.** The
-mended RTL, laid out on the 54% outline (trial-5), gave SIGNOFF FAIL in one
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone that sat beside a link
-to the specification's lock (signoff-Q: 21 pass, 5 fail, 2 errors, 6 N/A;
-lock 2 of 2). Make filled the clone's empty build folder stage by stage:
-synthesis and placement at 38270d2, the clock tree at 7c6074f after four
-tries that were stopped on their figures, routing and repair at 7c6074f, and
-the ECO and final stages at 2e1d192. What failed:
+**Main: not signed off.** The last sign-off, signoff-Q, laid out the RTL of
+d8bb0f0 on the 54% outline (trial-5) and gave SIGNOFF FAIL (21 pass, 5 fail,
+2 errors, 6 N/A; lock 2 of 2;
+[runs/excerpts/signoff-Q_verdict.txt](runs/excerpts/signoff-Q_verdict.txt)).
+Its failures had three causes, each mended in the flow since
+([runs/port_rate_ageing.rst](runs/port_rate_ageing.rst)):
 
-* Hold at FF is -4.55 ps on six endpoints, in func and shift, from
-  `w_victim_value` into packer victim FIFO entry words and a key macro's
-  input. The repair stage fixes hold on its own estimates before it routes
-  every net again, and the ECO's new hold step found no clock cell to swap
-  ahead of the capturing registers.
-* The gate-level bench fails in every run on the final netlist, and
-  equivalence finds 1,620 registers whose next states differ from the
-  synthesized netlist (1,610 against the RTL). This is not yet traced. The
-  likely cause is the ECO's clock-latency step, which gave 23 clock gates
-  their SLVT twins (`ICGx2_ASAP7_75t_SL`, `ICGx8DC_ASAP7_75t_SL`), cells that
-  no earlier layout used. The scan shift simulation (scan-10) stopped
-  because it has no model for them. Power and IR drop did not run, since the
-  workload fails on the final netlist.
-* The structure check does not allow the scan stage's lockup latch
-  `scanlock_0`, the first that the scan order has needed.
+* The clock tree stage's scan order moved a repair buffer that drove both a
+  chain's tail and seven packer inputs onto the chain's new last flop, which
+  broke the packer in the final netlist: every gate-level bench run failed,
+  1,620 registers differed from the synthesized netlist, and power and IR
+  drop did not run. The order now moves only the scan-only part of a tail
+  (cfee2e0), and the flow tests show the old walk failing.
+* Hold at FF was -4.55 ps on six endpoints, already short on the routing
+  extraction. The repair stage now pads data hold on that extraction, and the
+  ECO's hold steps read the right path ends (c9140c3).
+* The structure check did not list the scan order's lockup latch. The
+  layout of the current RTL has none, so the configuration lists none.
 
-Every other check passed, among them setup (+7.79 ps at SS), DRC, LVS,
-routing, clocks and electrical, the RTL bench, coverage and mutants. The
-own checks passed (own-10: 51 items; core clock insertion 334.4 ps and skew
-75.4 ps at SS), as did the four-state reset check (xcheck-8) and the view
-check (views-5, 22 of 22). The verdict lines are in
-[runs/excerpts/signoff-Q_verdict.txt](runs/excerpts/signoff-Q_verdict.txt),
-the own checks in
-[runs/excerpts/own-10_summary.txt](runs/excerpts/own-10_summary.txt) and the
-lane report in [runs/excerpts/lane_report.txt](runs/excerpts/lane_report.txt).
-Each failure stands in `signoff/pending`.
-
-From cdf55b5 the RTL mends two defects of the interface's ageing rules. At a
-router port slower than the evictions the flush pacing had stopped ageing
-and flush commands for as long as the traffic lasted; a full victim FIFO now
-lifts the pacing. An age could still come round after a credit stall of more
-than 16,384 cycles while a flush waited; the old mark is now set by a marker
-that never stops. The bench has a test for each, which fails on the RTL of
-8d8c3ac (mend-2, mend-4) and passes on main (mend-3 and the bench of
-signoff-Q), and three more checks that catch the mutants of the new logic
-(cd-5). The outline is back at 54%: 158.760 x 238.140 um (37,807 um2), whose
-core starts at 53.9%, in the die area of 37,800 to 38,200 um2 that the
-specification's limits now give. The larger die needed changes to the
-clock tree and ECO stages
-([runs/slow_port_ageing.rst](runs/slow_port_ageing.rst)). Each open item
-stands in `signoff/pending` or under Open below with its figure.
+The RTL of 36bc93f mends two further cases of the ageing rules: a router port
+exactly as fast as the evictions held every flush back, and an update kept in
+the lookup stage kept the old marks that it read. Each has a bench test that
+fails on the RTL of 8f36780 (mend-5) and passes on main (mend-6), and the
+interface gives the figure that a flush meets at a port no faster than the
+evictions. The new layout of that RTL (trial-6) and its sign-off are not yet
+in; until then the figures below are signoff-Q's and describe the older RTL
+and flow.
 
 From b7662ff the RTL mends four interface defects of release 1.2
 ([runs/interface_mends.rst](runs/interface_mends.rst)). Release 1.2
@@ -94,6 +71,8 @@ figures in [runs/release_1.2.rst](runs/release_1.2.rst).
 | Egress, workload run | at most 880 flits per kupdate | 876 | signoff-Q | 2e1d192 | met on RTL |
 | Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 13 of 24 items (every run fails on the final netlist) | signoff-Q | 2e1d192 | open (`rua:gatesim`) |
 | Ageing defects of 8d8c3ac, one bench test each | fail on 8d8c3ac, pass on main | 2 of 2 fail on the RTL of 8d8c3ac (mend-2, mend-4: 9 errors); 2 of 2 pass on main (mend-3) and in signoff-Q's twelve bench runs | mend-2, mend-4, mend-3, signoff-Q | 1075c2d, 00222b7, 2e1d192 | met on RTL |
+| Ageing defects of 8f36780 (equal port, kept window), one bench test each | fail on 8f36780, pass on main | 2 of 2 fail on the RTL of 8f36780 (mend-5: 3 errors); 2 of 2 pass on main, combine run on seeds 1, 5, 10 and 24 (mend-6) | mend-5, mend-6 | 43cfadd, 05eea5d | met on RTL |
+| Slow-port figure: a flush at a port no faster than the evictions waits at most 256 flits more | met in the slow-port and equal-port tests | lone entries 1,412 to 4,340 cycles against about 77,500; X at the equal port 1,072 to 1,240 cycles against 2,846 to 3,230 | mend-6 | 05eea5d | met on RTL |
 | Interface defects of release 1.2, one bench test each | fail on release 1.2, pass on main | 4 of 4 fail on the RTL of release 1.2 (mend-0); 4 of 4 pass on main (mend-1) and in signoff-Q's bench | mend-0, mend-1, signoff-Q | 9e4f103, 6df96c2, 2e1d192 | met |
 | Flush under the workload | no drop; 2,000 cycles | 0 dropped in two flushes of 1,250 to 1,450 cycles, and in the four after a stall that cd-5's flush run adds | mend-1, cd-5 | 6df96c2, 7af19ae | met on RTL |
 | Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 20 of 20 (survivor 11) | signoff-Q | 2e1d192 | met |
@@ -123,25 +102,23 @@ figures in [runs/release_1.2.rst](runs/release_1.2.rst).
 
 ## Open
 
-The first four items are the failures of signoff-Q; the next layout run
-needs their fixes.
+The first four items are the failures of signoff-Q, each with its fix in
+the flow since; trial-6 and its sign-off will show whether they hold.
 
 A. **Hold at FF** (`rua:slack`): -4.55 ps on six endpoints, from
    `w_victim_value` into packer victim FIFO entry words and a key macro
-   input. The repair stage fixes hold on its estimates and then routes every
-   net again; the ECO's hold step (2e1d192) swapped one cell, because its
-   walk up the capture clock path found no LVT clock cell on these paths.
+   input, already short on the routing extraction. The repair stage now pads
+   data hold there (92 delay cells on trial-5's extraction), and the ECO's
+   hold steps read the right path ends.
 B. **Gate-level bench and equivalence** (`rua:gatesim`, `rua:equiv`,
-   `rua:rtl`, `rua:power`, `rua:ir`): every bench run fails on the final
-   netlist and 1,620 registers differ from the synthesized netlist. Not yet
-   traced; the ECO's clock-latency step gave 23 clock gates their SLVT
-   twins, which no earlier layout used, and the next run should first leave
-   the clock gates out of that step.
-C. **Lockup latch** (`rua:structure`): the scan order placed a lockup
-   latch (`scanlock_0`) for the first time, and the sign-off configuration
-   does not allow a latch.
-D. **Scan shift simulation** (`scan_shift`): it has no model for
-   `ICGx2_ASAP7_75t_SL` and `ICGx8DC_ASAP7_75t_SL` and did not run.
+   `rua:rtl`, `rua:power`, `rua:ir`): the scan order had moved a repair
+   buffer with seven packer loads onto another flop; it now moves only the
+   scan-only part of a chain's tail.
+C. **Lockup latch** (`rua:structure`): the configuration listed no latch.
+   The `[[allow]]` list must follow the layout, since a name that matches
+   nothing fails; trial-6's tree stage placed none.
+D. **Scan shift simulation** (`scan_shift`): models of the SLVT clock gates
+   are in tb/models.
 
 1. **Bands** (`band_contents`): the flow's placement does not hold the
    aligner, dispatch and register file to their bands. Band regions that
@@ -190,27 +167,13 @@ D. **Scan shift simulation** (`scan_shift`): it has no model for
     slow-port round, but its fast-port rounds catch them in only 13 and 3 of
     96, and its write offsets assume that every register write lands the
     same number of cycles after its request (runs/interface_mends.rst).
-11. The flush pacing opens for a router port that is slower than the
-    evictions once a victim FIFO has filled. Traffic whose evictions
-    match the port's rate exactly can keep six or more closed packets in the
-    send queue with no FIFO full, and flushes then wait for as long as that
-    lasts (design review DR-17, high: CREDIT 2 with a 4-cycle return,
-    `PACKET_TIMEOUT` 1 and one evicting key every 28 cycles;
-    `flush_pacing_equal_port`). No test makes it, and the mend needs the RTL
-    and a new layout.
-12. An update kept in L keeps the window that it read, so the old marks
-    that land while it waits do not reach it. An evicting update held in L
-    for over 84 ticks by a credit stall can then evict a younger entry than
-    one past 512 ticks (DR-18, medium; `kept_window_marks`). Forwarding the landing mark into the
-    kept window would close it; no test makes it.
-13. At a router port slower than the evictions a flush also waits for a
-    free victim entry, which comes at the port's rate, so the busy-bank
-    bound of 128 x 16 cycles plus one tick cannot hold when most entries
-    ahead in the scan have expired, and the interface now says so. The
-    bench's slow-port test (4 credits back 5 cycles after each flit) passes
-    on its seed 5, and on 22 of 24 seeds; on seeds 10 and 24 a lone entry's
-    record arrives 117 to 540 cycles past the test's bound, which counts
-    16 cycles per entry ahead (`slow_port_busy_bound`).
+11. The flush run's first workload flush after a stall drops one update on
+    seed 21, on the RTL of 8f36780 as on main; the bench's seed 7 and seeds
+    3, 5 and 11 drop nothing (`workload_flush_seed21`, not traced).
+12. A busy bank's forced turn needs 16 cycles with room. At a port no faster
+    than the evictions, a pacing that lifts for single cycles gives one each
+    time, so the 256-flit wait can repeat up to 16 times for one entry; no
+    bench run shows that case.
 
 The story of each class before and after is in [runs/release_1.2.rst](runs/release_1.2.rst),
 [runs/release_1.1.rst](runs/release_1.1.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
