@@ -166,3 +166,51 @@ lists its pins from the endpoint back, so that pin was the clock port: the
 capture-side walk found nothing to swap, and the launch-side take-back walked
 the capturing register. Both read the path end's endpoint and startpoint now
 (c9140c3).
+
+trial-6
+-------
+
+The RTL of 36bc93f was laid out once on the 54% outline, in a fresh clone
+whose make filled an empty build folder stage by stage at 60d2ab4. No later
+commit changed a stage's input, so the stamps of every stage hold for the
+commit that was signed off. Stage by stage, with the flow's own reports
+(setup at SS, hold at FF, in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Stage
+     - Setup
+     - Hold
+     - Notes
+   * - placement
+     - -0.5
+     - +10.0
+     - 12 min 25 s
+   * - clock tree
+     - +2.6
+     - +6.7
+     - core_clk 269.9 to 341.6 ps, skew 71.7 ps, clock pin slew 56.5 ps;
+       the scan order placed no lockup latch; 26 min 8 s
+   * - global route
+     - -6.2
+     - +10.0
+     - no overflow
+   * - detailed route
+     - \-
+     - \-
+     - 0 violations; routing stage 100 min 30 s
+   * - repair
+     - -9.5 on the extraction
+     - \-
+     - 5 data hold pins padded (SI and D pins at -0.5 to +4.2 ps), 4
+       signal nets split, 7 clock leaves given a twin, 1 scan head delay
+       cell, 25 buffers; every net routed again, 0 violations, 958,497 um;
+       74 min 40 s
+   * - ECO
+     - +5.5
+     - +0.2
+     - 36 clock cells of sinks over 330 ps to SLVT (latest core sink 339.4
+       to 333.4 ps), 99 cells swapped in all, no hold swap needed; 7 min
+       34 s
