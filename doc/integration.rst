@@ -8,14 +8,13 @@ the chiplet PLL on its south edge. Ports, formats and registers are specified
 in :doc:`interface`, and the implementation in :doc:`plan`. The timing
 exceptions and their reasons are in :doc:`exceptions`.
 
-Figures on this page come from the final layout of the mended RTL on the
-54% outline (trial-5, stage scripts as at 2e1d192), measured by the project's
-own checks (own-10), by the scan shift simulation's trace of the chains
-(scan-10) and in the hand-off views and their check (views-5), all in one
-``make signoff``; ``runs/slow_port_ageing.rst`` records that run. That
-layout is not signed off (signoff-Q, see the README). The power figures
-below are release 1.0's (signoff-L), since signoff-Q's power check did not
-run on it.
+Figures on this page come from the final layout of the RTL of 36bc93f on
+the 54% outline (trial-6), measured by sign-off (signoff-R), the project's
+own checks (own-11), the scan shift simulation's trace of the chains
+(scan-11) and the hand-off views and their check (views-6), all in one
+``make signoff``; ``runs/port_rate_ageing.rst`` records that run. That
+layout is not signed off: DRC found two via spacing errors, and core clock
+skew at SS is 0.2 ps over its 80 ps (see the README).
 
 Hand-off views
 --------------
@@ -107,23 +106,23 @@ registers and, for ``core_clk``, of the macros, in ps:
 =====================  ===================================  ======  ======  ======  =========
 Clock                  Figure                               SS      TT      FF      Run
 =====================  ===================================  ======  ======  ======  =========
-``core_clk``           latest sink                          334.4   264.5   228.2   own-10
-``core_clk``           skew over all sinks                  75.4    62.5    57.5    own-10
-``core_clk``           mean arrival, all sinks              292.3   227.8   193.1   own-10
-``rx_clk0``            latest capture flop, late arrival    82.1                    own-10
-``rx_clk1``            latest capture flop, late arrival    80.7                    own-10
-``rx_clk2``            latest capture flop, late arrival    75.2                    own-10
-``rx_clk3``            latest capture flop, late arrival    76.8                    own-10
-``rx_clk0``            mean arrival, all lane registers     109.2   82.6    68.1    own-10
-``rx_clk1``            mean arrival, all lane registers     105.0   79.7    65.9    own-10
-``rx_clk2``            mean arrival, all lane registers     95.8    72.8    60.0    own-10
-``rx_clk3``            mean arrival, all lane registers     88.6    67.5    55.8    own-10
-``cfg_clk``            mean arrival                         58.3    45.1    37.7    own-10
+``core_clk``           latest sink                          333.4   265.4   230.2   own-11
+``core_clk``           skew over all sinks                  80.2    70.0    66.8    own-11
+``core_clk``           mean arrival, all sinks              292.0   228.3   194.3   own-11
+``rx_clk0``            latest capture flop, late arrival    80.3                    own-11
+``rx_clk1``            latest capture flop, late arrival    74.0                    own-11
+``rx_clk2``            latest capture flop, late arrival    66.7                    own-11
+``rx_clk3``            latest capture flop, late arrival    73.8                    own-11
+``rx_clk0``            mean arrival, all lane registers     106.3   80.3    66.2    own-11
+``rx_clk1``            mean arrival, all lane registers     102.1   77.8    64.7    own-11
+``rx_clk2``            mean arrival, all lane registers     91.0    69.4    57.4    own-11
+``rx_clk3``            mean arrival, all lane registers     85.6    65.3    54.1    own-11
+``cfg_clk``            mean arrival                         59.3    45.7    38.1    own-11
 =====================  ===================================  ======  ======  ======  =========
 
 The four capture flop rows give the late arrival at the latest capture
 flop, which the specification's 100 ps limit holds, from the lane check of
-own-10, at SS only.
+own-11, at SS only.
 
 The router and register port budgets count from the mean arrival of their
 clock, so any difference between that arrival and the arrival at the far
@@ -136,27 +135,27 @@ Each lane's data is captured at the pins on both edges of its own
 ``rx_clk``, and the specification gives the PHY a window of 150 ps before and
 after every edge at the pins. The block needs less. The table gives the part of
 that window in which each bit must be stable at the pins, taken from the
-worst capture flop of each lane in the lane report of own-10, with the 20 ps
+worst capture flop of each lane in the lane report of own-11, with the 20 ps
 setup and 8 ps hold uncertainty and the 5% derates included. A negative
 figure before the edge means that the bit may still change after the edge.
 
 ======  ==========================  ==========================
 Lane    SS: before / after (ps)     FF: before / after (ps)
 ======  ==========================  ==========================
-0       0.1 / 89.5                  9.0 / 53.4
-1       1.9 / 87.7                  9.9 / 52.4
-2       7.5 / 81.9                  12.2 / 50.3
-3       30.8 / 67.9                 24.0 / 43.5
+0       1.9 / 87.8                  9.7 / 52.9
+1       7.8 / 81.5                  12.6 / 50.5
+2       14.7 / 74.4                 15.9 / 45.5
+3       34.4 / 64.3                 26.1 / 40.3
 ======  ==========================  ==========================
 
-The PHY must therefore hold every bit from 30.8 ps before to 89.5 ps after
+The PHY must therefore hold every bit from 34.4 ps before to 87.8 ps after
 each edge at the pins. Without uncertainty and derates, flat timing of the
 final layout, which the view check holds the Liberty models to, asks a
-setup time of -5.6 to 15.9 ps and a hold time of 15.8 to 55.7 ps at SS
+setup time of -5.0 to 18.1 ps and a hold time of 15.6 to 55.3 ps at SS
 from the lane data pins. The margins against the specification's window are
-the lane report's worst slacks, 119.2 ps of setup and 60.5 ps of hold. Lane
+the lane report's worst slacks, 115.6 ps of setup and 62.2 ps of hold. Lane
 skew, the spread of data arrival minus clock arrival over a lane's 32 capture
-flops, is at most 12.4 ps (lane 3 at SS) against the specification's 40 ps.
+flops, is at most 10.5 ps (lane 3 at SS) against the specification's 40 ps.
 
 Router port
 -----------
@@ -177,16 +176,16 @@ without derates or uncertainty, in ps:
 ==============================  ==============  ==============
 Arc                             SS              FF
 ==============================  ==============  ==============
-``rtr_data`` clock to output    365.8 to 427.6  232.9 to 259.7
-``rtr_valid``, ``rtr_head``     376.3 to 389.1  242.1 to 247.7
-``rtr_credit`` setup            -92.5           -96.5
-``rtr_credit`` hold             138.2           118.5
+``rtr_data`` clock to output    335.8 to 353.8  209.1 to 216.7
+``rtr_valid``, ``rtr_head``     387.9 to 394.2  248.0 to 249.8
+``rtr_credit`` setup            -97.9           -100.1
+``rtr_credit`` hold             142.9           122.2
 ==============================  ==============  ==============
 
-Note that ``rtr_credit`` must stay stable for 138.2 ps after the ``core_clk``
+Note that ``rtr_credit`` must stay stable for 142.9 ps after the ``core_clk``
 edge at the block's pin at SS. The router meets that by launching the credit
 from a flop on its own tree, whose arrival is near the block's mean arrival
-(292.3 ps at SS).
+(292.0 ps at SS).
 
 Each flit uses one credit, and each cycle with ``rtr_credit`` high returns
 one. The credit loop is about nine cycles when the router returns a credit
@@ -334,8 +333,8 @@ odd length therefore shifts out the inverse of what was shifted in.
 ========  =======================  ======  ===================================================  ========
 Chain     Clock                    Flops   Order                                                Output
 ========  =======================  ======  ===================================================  ========
-0-4       ``core_clk``             3,401   free-running flops, along the clock tree             inverted
-5         ``core_clk``             3,402   free-running flops, along the clock tree             true
+0, 2, 4   ``core_clk``             3,402   free-running flops, along the clock tree             true
+1, 3, 5   ``core_clk``             3,403   free-running flops, along the clock tree             inverted
 6-7       ``core_clk``             2,256   flops behind clock gates of more than 20 registers   true
 8-11      ``rx_clk0..3`` in turn   587     16 falling-edge capture flops first, then 571        inverted
                                            rising-edge flops
@@ -343,7 +342,7 @@ Chain     Clock                    Flops   Order                                
 ========  =======================  ======  ===================================================  ========
 
 The lengths are those that the scan shift simulation traced on the final
-database (scan-10). After the clock tree is built,
+database (scan-11). After the clock tree is built,
 each chain is re-ordered along its own part of the tree, leaf by leaf, with
 its flops, clock and edge order kept. The 16 flops of the eight reset
 synchronizers are on no chain.
@@ -353,7 +352,7 @@ clock port from the tester at 5 ns. Every port is timed against its own chain's
 clock with 2 ns (40% of the period) each way, so apply ``scan_in`` and sample
 ``scan_out`` within that budget of the clock edge. A lane chain takes
 ``scan_in`` on the falling edge of its ``rx_clk`` and changes ``scan_out`` on
-the rising edge. Loading every chain takes 3,402 shift cycles, the length of
+the rising edge. Loading every chain takes 3,403 shift cycles, the length of
 the longest. Every clock gate takes ``scan_en`` on its test enable, so in
 shift it is open and its registers shift with the rest. ``scan_en`` must be
 low in functional mode.
@@ -363,20 +362,18 @@ Power
 
 The block's supply pins are its M7 straps, fifteen ``VDD`` and fifteen ``VSS``
 straps 0.544 um wide at a pitch of 10.8 um, and the chiplet grid lands on
-them. Sign-off measured the following at the throughput workload (signoff-L,
+them. Sign-off measured the following at the throughput workload (signoff-R,
 at TT):
 
 ================================  ========================================
 Figure                            Value
 ================================  ========================================
-power                             95.6 mW (est.)
-of which the ten macros           41.4 mW (est.), including 2.5 mW each
+power                             101.8 mW (est.)
+of which the ten macros           41.3 mW (est.), including 2.5 mW each
                                   that the specification adds
-of which clock tree cells and     22.3 mW (summed from sign-off's
-clock gates                       instance list; register clock pins
-                                  not included)
+of which the clock network        27.0 mW (sign-off's clock figure)
 leakage                           1.7 mW
-static IR drop, worst rail        0.85% (6.0 mV), under a third of the 3%
+static IR drop, worst rail        1.41% (9.9 mV), under half of the 3%
 ================================  ========================================
 
 The specification's 3% per rail is the block's own share, from its M7 pins

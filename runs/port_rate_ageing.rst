@@ -214,3 +214,71 @@ commit that was signed off. Stage by stage, with the flow's own reports
      - 36 clock cells of sinks over 330 ps to SLVT (latest core sink 339.4
        to 333.4 ps), 99 cells swapped in all, no hold swap needed; 7 min
        34 s
+
+Sign-off
+--------
+
+signoff-R ran ``make signoff SIGNOFF_ARGS=--record`` in the same clone,
+pulled to d5243c1, with a link to the specification's lock beside it (the
+link was removed afterwards). The verdict was SIGNOFF FAIL: 20 pass, 8 fail,
+6 N/A, lock 2 of 2 (``runs/excerpts/signoff-R_verdict.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Class
+     - signoff-Q (trial-5)
+     - signoff-R (trial-6)
+   * - Setup at SS
+     - +7.79 ps
+     - +5.47 ps
+   * - Hold at FF
+     - -4.55 ps on 6 endpoints
+     - +0.23 ps
+   * - Gate-level bench
+     - 13 of 24 items, every run fails
+     - 24 of 24 items
+   * - Equivalence, final to synthesized and to RTL
+     - 1,620 and 1,610 registers differ
+     - every item proved
+   * - Structure
+     - lockup latch not listed
+     - every item passes
+   * - Power, IR drop at TT
+     - not run
+     - 101.8 mW; 1.41% (9.9 mV)
+   * - DRC
+     - clean
+     - 2 V1.S.2 errors
+   * - Clock pin slew at TT; router port skew at SS
+     - 51.4 ps; 10.3 ps
+     - 54.9 ps; 38.9 ps
+   * - Signal slew at SS
+     - 293.9 ps
+     - 293.6 ps
+   * - Core clock insertion and skew at SS (own checks)
+     - 334.4 ps, 75.4 ps
+     - 333.4 ps, 80.2 ps
+   * - Lane late clock arrival; lane skew at SS
+     - 75.2 to 82.1 ps; 3.9 to 12.4 ps
+     - 66.7 to 80.3 ps; 4.6 to 10.5 ps
+   * - Scan shift simulation
+     - not run (no SLVT gate models)
+     - 13 of 13 chains
+
+Seven of the eight failed checks failed on one item only, the rows of
+``signoff/pending`` that named signoff-Q's failures and had nothing left to
+fail under them; every other item of those checks passed. The DRC check
+found two V1.S.2 errors (V1 corner-to-corner spacing with M2 end-caps) at
+(88.23, 218.87) and (7.40, 104.59), after the repair stage's full reroute
+had reported none. The own checks (own-11) failed core clock skew at SS,
+80.2 ps against 80 in both modes: the router port's output registers behind
+the flit gate come at 253.2 ps and one directory row of bank 0 at 333.4 ps,
+whose gate and tree cells are SLVT already. The router port skew rose to
+38.9 ps for the same reason. The scan shift simulation (scan-11), the
+four-state reset check (xcheck-9) and the views (views-6, 22 of 22) passed.
+
+Not done in this run: a metal ECO for the two via errors, and an ECO step
+that gives the earliest branch's SLVT clock buffers their LVT twins. Both
+need a new ECO and sign-off run.
