@@ -207,7 +207,7 @@ floorplan checks and `signoff --early` on that database.
 | `make synth` ... `make final` | one stage and those before it (synth, floorplan, place, cts, route, extract, repair, eco, final); each stage reruns only when the content of its inputs or settings changes |
 | `make views` | the hand-off views into `build/rua/views` and their check ([doc/integration.rst](doc/integration.rst)) |
 | `make own-checks` | clock insertion and skew by corner and mode, the lane report, the SLVT share; `make own-checks-selftest` plants a fault for each |
-| `make flow-tests` | the lane report on small lane cases, one with a lane clock over 100 ps, and the time units that the flow's timing commands take and return, in under a minute |
+| `make flow-tests` | the lane report on small lane cases, one with a lane clock over 100 ps, the time units that the flow's timing commands take and return, and the scan order's handling of a chain tail behind a repeater that also drives logic, in under a minute |
 | `make bench`, `make xcheck`, `make model` | the bench (Verilator), the four-state reset check (Icarus), the Murphi models |
 | `make picture`, `make final-picture` | the pictures of the placed and final layouts |
 
