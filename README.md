@@ -13,7 +13,7 @@ register clock, four lane clocks and a scan shift mode.
 
 The final GDS of trial-6 (signoff-R, not signed off), routing layers only: M2 blue, M3 green, M4
 orange, M5 red, M6 purple, M7 grey, the register file macros as white
-outlines (`make final-picture`). The placed cells coloured by unit are in
+outlines (`make final-picture`). The placed cells of trial-6 coloured by unit are in
 [doc/img/rua_placed.png](doc/img/rua_placed.png) (`make picture`).
 
 ## Status
@@ -108,7 +108,7 @@ d5243c1, with the lock compared. Run names are those of
 | Power at the workload, TT |  | 101.8 mW (macros 41.3, clock 27.0, leakage 1.7) | signoff-R | d5243c1 |  |
 | Hand-off views and their check | all pass | 22 of 22 | views-6 | d5243c1 | met |
 | Units in their floorplan bands | held | not held in the flow (`band_contents`); band regions hold 99.6 to 100% at placement (bands-3) but miss setup after routing (bands-4) | bands-3, bands-4 | ca97b26 and b44656d with runs/bands/ patches | open |
-| CI on a clean clone | passes, aim 20 min | passes in 22 min 46 s; the bench takes 1,105 s with the two new tests | ci-23 | d5243c1 | open (time) |
+| CI on a clean clone | passes, aim 20 min | passes in 22 min 46 s and 22 min 50 s; the bench takes 1,105 s with the two new tests | ci-23, ci-24 | d5243c1, 25733da | open (`ci_time`) |
 
 ## Open
 
@@ -180,7 +180,7 @@ C. The `[[allow]]` list for lockup latches must follow the layout, since a
 12. A busy bank's forced turn needs 16 cycles with room. At a port no faster
     than the evictions, a pacing that lifts for single cycles gives one each
     time, so the 256-flit wait can repeat up to 16 times for one entry; no
-    bench run shows that case.
+    bench run shows that case (`busy_bank_single_cycle_room`).
 
 The story of each class before and after is in [runs/release_1.2.rst](runs/release_1.2.rst),
 [runs/release_1.1.rst](runs/release_1.1.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
