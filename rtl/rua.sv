@@ -161,6 +161,9 @@ module rua #(
     logic [7:0]         table_timeout;
     logic [3:0]         bank_flush_done;
     logic               flush_room;
+    logic [3:0]         flush_grant;
+    logic [3:0]         flush_wanted;
+    logic [3:0]         flush_issued;
     logic [3:0]         vic_push;
     logic [3:0][127:0]  vic_data;
     logic [3:0]         vic_pop;
@@ -186,6 +189,9 @@ module rua #(
             .flush_start    (flush_start),
             .flush_done     (bank_flush_done[bank]),
             .flush_room     (flush_room),
+            .flush_grant    (flush_grant[bank]),
+            .flush_wanted   (flush_wanted[bank]),
+            .flush_issued   (flush_issued[bank]),
             .vic_push       (vic_push[bank]),
             .vic_data       (vic_data[bank]),
             .vic_pop        (vic_pop[bank]),
@@ -216,6 +222,7 @@ module rua #(
         .rst              (core_rst),
         .scan_en          (scan_en),
         .vic_push         (vic_push),
+        .vic_flushed      (stat_flush),
         .evicting         (|stat_evict),
         .vic_data         (vic_data),
         .vic_pop          (vic_pop),
@@ -230,6 +237,9 @@ module rua #(
         .credit_count     (credit_count),
         .rows_in_use      (rows_in_use),
         .flush_room       (flush_room),
+        .flush_grant      (flush_grant),
+        .flush_wanted     (flush_wanted),
+        .flush_issued     (flush_issued),
         .stat_packet      (stat_packet),
         .stat_flit        (stat_flit),
         .stat_records     (stat_records),

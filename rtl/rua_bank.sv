@@ -17,6 +17,9 @@ module rua_bank #(
     input  logic         flush_start,
     output logic         flush_done,
     input  logic         flush_room,
+    input  logic         flush_grant,
+    output logic         flush_wanted,
+    output logic         flush_issued,
 
     output logic         vic_push,
     output logic [127:0] vic_data,
@@ -382,8 +385,12 @@ module rua_bank #(
     assign reserve_spare = reserve_count > RESERVE_WIDTH'(EVICT_SPARE);
     assign pending_cancel = (dir_written & (dir_written_slot == pending_slot)) | (~age_en & ~walk_active);
     assign pending_ok = pending & ~pending_cancel;
-    assign flush_issue = pending_ok & flush_room
+    assign flush_issue = pending_ok & flush_grant
         & ((~lookup_valid & reserve_spare) | ((wait_count == WAIT_LIMIT) & reserve_available));
+
+    // Tell the packer which flushes wait and which were admitted
+    assign flush_wanted = pending;
+    assign flush_issued = p_valid & (p_kind == KIND_FLUSH);
 
     // Lookup stage control
     logic p_confirm;

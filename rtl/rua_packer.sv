@@ -8,6 +8,7 @@ module rua_packer #(
     input  logic              scan_en,
 
     input  logic [3:0]        vic_push,
+    input  logic [3:0]        vic_flushed,
     input  logic              evicting,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0][127:0] vic_data,
@@ -27,6 +28,9 @@ module rua_packer #(
     output logic [5:0]        credit_count,
     output logic [7:0]        rows_in_use,
     output logic              flush_room,
+    output logic [3:0]        flush_grant,
+    input  logic [3:0]        flush_wanted,
+    input  logic [3:0]        flush_issued,
     output logic              stat_packet,
     output logic              stat_flit,
     output logic [3:0]        stat_records,
@@ -129,6 +133,45 @@ module rua_packer #(
                 end
             end
             vic_pop <= victim_take;
+        end
+    end
+
+    // Mark the flushed records and the FIFOs that hold an eviction
+    logic [3:0][VICTIM_DEPTH-1:0] victim_flushed_entry;
+    logic [3:0]                   victim_head_flushed;
+    logic [3:0][COUNT_BITS-1:0]   victim_flushes;
+    logic [3:0]                   victim_evicts;
+    logic [3:0]                   taken_flushed;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            victim_flushed_entry <= '0;
+            victim_head_flushed <= '0;
+            victim_flushes <= '0;
+            victim_evicts <= '0;
+            taken_flushed <= '0;
+        end else begin
+            for (int bank = 0; bank < 4; bank++) begin
+                logic [PTR_BITS-1:0]   after_ptr;
+                logic [COUNT_BITS-1:0] count_next;
+                logic [COUNT_BITS-1:0] flushes_next;
+                after_ptr = (victim_read_ptr[bank] == PTR_BITS'(VICTIM_DEPTH - 1)) ? '0 : victim_read_ptr[bank] + 1'b1;
+                count_next = victim_count[bank] + COUNT_BITS'(vic_push[bank]) - COUNT_BITS'(victim_take[bank]);
+                flushes_next = victim_flushes[bank] + COUNT_BITS'(vic_push[bank] && vic_flushed[bank])
+                    - COUNT_BITS'(victim_take[bank] && victim_head_flushed[bank]);
+                if (vic_push[bank]) begin
+                    victim_flushed_entry[bank][victim_write_ptr[bank]] <= vic_flushed[bank];
+                end
+                if (victim_take[bank]) begin
+                    victim_head_flushed[bank] <= (victim_count[bank] > COUNT_BITS'(1))
+                        ? victim_flushed_entry[bank][after_ptr] : vic_flushed[bank];
+                end else if (!victim_ready[bank]) begin
+                    victim_head_flushed[bank] <= vic_flushed[bank];
+                end
+                victim_flushes[bank] <= flushes_next;
+                victim_evicts[bank] <= count_next > flushes_next;
+                taken_flushed[bank] <= victim_take[bank] && victim_head_flushed[bank];
+            end
         end
     end
 
@@ -248,19 +291,31 @@ module rua_packer #(
     logic             push_second_valid;
 
     // Pick the first two non-empty FIFOs in round-robin order
+    // While the flush pacing holds, a FIFO that holds only flushed records
+    // comes after every FIFO with an eviction, so that a flush takes only the
+    // turns that the evictions leave.
+    logic       pacing;
+    logic [3:0] serve_first;
+    logic [3:0] serve_last;
+
+    assign serve_first = pacing ? (victim_ready & victim_evicts) : victim_ready;
+    assign serve_last = pacing ? (victim_ready & ~victim_evicts) : 4'b0000;
+
     always_comb begin
         first_valid = 1'b0;
         first_bank = 2'd0;
         second_valid = 1'b0;
         second_bank = 2'd0;
-        for (int step = 0; step < 4; step++) begin
-            if (victim_ready[arbiter_bank + 2'(step)]) begin
+        for (int step = 0; step < 8; step++) begin
+            logic [1:0] bank;
+            bank = arbiter_bank + 2'(step);
+            if ((step < 4) ? serve_first[bank] : serve_last[bank]) begin
                 if (!first_valid) begin
                     first_valid = 1'b1;
-                    first_bank = arbiter_bank + 2'(step);
+                    first_bank = bank;
                 end else if (!second_valid) begin
                     second_valid = 1'b1;
-                    second_bank = arbiter_bank + 2'(step);
+                    second_bank = bank;
                 end
             end
         end
@@ -923,13 +978,17 @@ module rua_packer #(
 
     // Allow flushes while the packer has room beyond the evictions
     // Under the workload the evictions alone keep the intake and the router
-    // port busy seven cycles in eight. While the tables evict, a flush waits
-    // until at most four records wait in the victim FIFOs and fewer than six
-    // closed packets wait for the port, so that the rows and the victim
-    // entries stay free for evictions. Without evictions a flush takes what
-    // the banks allow, as the flush bounds assume.
+    // port busy seven cycles in eight. While the tables evict, the room is
+    // open only while at most four records wait in the victim FIFOs and fewer
+    // than six closed packets wait for the port, and a bank may flush only
+    // with a grant. The grants go in turn to the banks with a wanted flush and
+    // keep at most four flushed records admitted, from the grant to the cycle
+    // after the intake takes them, so that the rows and the victim entries
+    // stay free for evictions. Without evictions a flush takes what the banks
+    // allow, as the flush bounds assume.
     localparam int FLUSH_QUEUE_LIMIT = 6;
     localparam int FLUSH_VICTIM_LIMIT = 4;
+    localparam int FLUSH_ADMIT_LIMIT = 4;
     localparam logic [4:0] EVICT_HOLD = 5'd31;
 
     logic [COUNT_BITS+1:0] victim_total;
@@ -962,12 +1021,53 @@ module rua_packer #(
         end
     end
 
+    // Count the admitted flushes and grant the free ones in turn
+    logic       room_lifted;
+    logic       room_open;
+    logic [5:0] flush_admitted;
+    logic [5:0] admitted_next;
+    logic [3:0] grant_next;
+    logic [1:0] grant_bank;
+    logic [1:0] grant_bank_next;
+
+    assign room_lifted = (evict_timer == '0) || (full_timer != '0);
+    assign room_open = (queue_count < (DESC_BITS + 1)'(FLUSH_QUEUE_LIMIT))
+        && (victim_total <= (COUNT_BITS + 2)'(FLUSH_VICTIM_LIMIT));
+    assign admitted_next = flush_admitted
+        + 6'(flush_issued[0]) + 6'(flush_issued[1]) + 6'(flush_issued[2]) + 6'(flush_issued[3])
+        - 6'(taken_flushed[0]) - 6'(taken_flushed[1]) - 6'(taken_flushed[2]) - 6'(taken_flushed[3]);
+
+    always_comb begin
+        logic [5:0] held;
+        held = admitted_next + 6'(flush_grant[0]) + 6'(flush_grant[1]) + 6'(flush_grant[2]) + 6'(flush_grant[3]);
+        grant_next = 4'b0000;
+        grant_bank_next = grant_bank;
+        for (int step = 0; step < 4; step++) begin
+            logic [1:0] bank;
+            bank = grant_bank + 2'(step);
+            if (flush_wanted[bank] && (held < 6'(FLUSH_ADMIT_LIMIT))) begin
+                grant_next[bank] = 1'b1;
+                grant_bank_next = bank + 2'd1;
+                held = held + 6'd1;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             flush_room <= 1'b0;
+            flush_grant <= 4'b0000;
+            pacing <= 1'b0;
+            flush_admitted <= '0;
+            grant_bank <= 2'd0;
         end else begin
-            flush_room <= (evict_timer == '0) || (full_timer != '0)
-                || ((queue_count < (DESC_BITS + 1)'(FLUSH_QUEUE_LIMIT)) && (victim_total <= (COUNT_BITS + 2)'(FLUSH_VICTIM_LIMIT)));
+            flush_room <= room_lifted || room_open;
+            flush_grant <= room_lifted ? 4'b1111 : (room_open ? grant_next : 4'b0000);
+            pacing <= !room_lifted;
+            flush_admitted <= admitted_next;
+            if (!room_lifted && room_open) begin
+                grant_bank <= grant_bank_next;
+            end
         end
     end
 
