@@ -160,7 +160,6 @@ module rua #(
     logic               age_en;
     logic [7:0]         table_timeout;
     logic [3:0]         bank_flush_done;
-    logic               flush_room;
     logic [3:0]         flush_grant;
     logic [3:0]         flush_wanted;
     logic [3:0]         flush_issued;
@@ -188,7 +187,6 @@ module rua #(
             .table_timeout  (table_timeout),
             .flush_start    (flush_start),
             .flush_done     (bank_flush_done[bank]),
-            .flush_room     (flush_room),
             .flush_grant    (flush_grant[bank]),
             .flush_wanted   (flush_wanted[bank]),
             .flush_issued   (flush_issued[bank]),
@@ -236,7 +234,6 @@ module rua #(
         .credit_value     (credit_value),
         .credit_count     (credit_count),
         .rows_in_use      (rows_in_use),
-        .flush_room       (flush_room),
         .flush_grant      (flush_grant),
         .flush_wanted     (flush_wanted),
         .flush_issued     (flush_issued),

@@ -16,7 +16,6 @@ module rua_bank #(
     input  logic [7:0]   table_timeout,
     input  logic         flush_start,
     output logic         flush_done,
-    input  logic         flush_room,
     input  logic         flush_grant,
     output logic         flush_wanted,
     output logic         flush_issued,
@@ -749,7 +748,7 @@ module rua_bank #(
             wait_count <= 4'd0;
         end else if (~pending_ok | flush_issue) begin
             wait_count <= 4'd0;
-        end else if (flush_room & (wait_count != WAIT_LIMIT)) begin
+        end else if (flush_grant & (wait_count != WAIT_LIMIT)) begin
             wait_count <= wait_count + 4'd1;
         end
     end

@@ -27,7 +27,6 @@ module rua_packer #(
     input  logic [5:0]        credit_value,
     output logic [5:0]        credit_count,
     output logic [7:0]        rows_in_use,
-    output logic              flush_room,
     output logic [3:0]        flush_grant,
     input  logic [3:0]        flush_wanted,
     input  logic [3:0]        flush_issued,
@@ -137,10 +136,13 @@ module rua_packer #(
     end
 
     // Mark the flushed records and the FIFOs that hold an eviction
+    localparam int PRESS_COUNT = 3;
+
     logic [3:0][VICTIM_DEPTH-1:0] victim_flushed_entry;
     logic [3:0]                   victim_head_flushed;
     logic [3:0][COUNT_BITS-1:0]   victim_flushes;
     logic [3:0]                   victim_evicts;
+    logic [3:0]                   victim_pressing;
     logic [3:0]                   taken_flushed;
 
     always_ff @(posedge clk) begin
@@ -149,6 +151,7 @@ module rua_packer #(
             victim_head_flushed <= '0;
             victim_flushes <= '0;
             victim_evicts <= '0;
+            victim_pressing <= '0;
             taken_flushed <= '0;
         end else begin
             for (int bank = 0; bank < 4; bank++) begin
@@ -170,6 +173,7 @@ module rua_packer #(
                 end
                 victim_flushes[bank] <= flushes_next;
                 victim_evicts[bank] <= count_next > flushes_next;
+                victim_pressing[bank] <= count_next >= COUNT_BITS'(PRESS_COUNT);
                 taken_flushed[bank] <= victim_take[bank] && victim_head_flushed[bank];
             end
         end
@@ -237,7 +241,6 @@ module rua_packer #(
     logic [SLOTS-1:0] oldest_slot;
     logic [SLOTS-1:0] close_slot;
     logic             close_pending;
-    logic             intake_stop;
 
     logic             first_hit;
     logic [2:0]       first_count;
@@ -291,25 +294,30 @@ module rua_packer #(
     logic             push_second_valid;
 
     // Pick the first two non-empty FIFOs in round-robin order
-    // While the flush pacing holds, a FIFO that holds only flushed records
-    // comes after every FIFO with an eviction, so that a flush takes only the
-    // turns that the evictions leave.
+    // While the flush pacing holds, a FIFO with three or more records comes
+    // first and a FIFO that holds only flushed records comes last, so that a
+    // bank with a run of evictions is served at its own rate and a flush
+    // takes only the turns that the evictions leave.
     logic       pacing;
     logic [3:0] serve_first;
+    logic [3:0] serve_next;
     logic [3:0] serve_last;
 
-    assign serve_first = pacing ? (victim_ready & victim_evicts) : victim_ready;
-    assign serve_last = pacing ? (victim_ready & ~victim_evicts) : 4'b0000;
+    assign serve_first = pacing ? (victim_ready & victim_pressing) : victim_ready;
+    assign serve_next = pacing ? (victim_ready & victim_evicts & ~victim_pressing) : 4'b0000;
+    assign serve_last = pacing ? (victim_ready & ~victim_evicts & ~victim_pressing) : 4'b0000;
 
     always_comb begin
         first_valid = 1'b0;
         first_bank = 2'd0;
         second_valid = 1'b0;
         second_bank = 2'd0;
-        for (int step = 0; step < 8; step++) begin
+        for (int step = 0; step < 12; step++) begin
             logic [1:0] bank;
+            logic       serve;
             bank = arbiter_bank + 2'(step);
-            if ((step < 4) ? serve_first[bank] : serve_last[bank]) begin
+            serve = (step < 4) ? serve_first[bank] : ((step < 8) ? serve_next[bank] : serve_last[bank]);
+            if (serve) begin
                 if (!first_valid) begin
                     first_valid = 1'b1;
                     first_bank = bank;
@@ -369,11 +377,16 @@ module rua_packer #(
     end
 
     // Choose one slot to close for a timeout or the flush
-    assign intake_stop = (flush_state == FLUSH_CLOSE);
+    // The flush closes the packets that were open when its close began, and
+    // the intake goes on meanwhile, so that the evictions never wait for it.
+    logic [SLOTS-1:0] flush_closing;
+    logic             close_begins;
+
+    assign close_begins = (flush_state == FLUSH_DRAIN) && (flush_left == '0);
 
     always_comb begin
         logic [SLOTS-1:0] candidates;
-        candidates = intake_stop ? slot_valid : (slot_valid & slot_expired);
+        candidates = slot_valid & (slot_expired | flush_closing);
         close_slot = '0;
         close_pending = 1'b0;
         for (int slot = 0; slot < SLOTS; slot++) begin
@@ -443,7 +456,6 @@ module rua_packer #(
         first_new_row = first_hit ? bank_opens_row[first_bank] : 1'b1;
         first_open_stuck = !desc_ready || !row_ready || (close_pending && !free_any);
         first_take = first_valid
-            && !intake_stop
             && (first_hit ? !bank_stuck[first_bank] : !first_open_stuck);
         first_slot = first_hit ? first_matches : (free_any ? free_slot : oldest_slot);
         first_close = first_take && (first_fill || first_evict);
@@ -551,6 +563,7 @@ module rua_packer #(
         if (rst) begin
             slot_valid <= '0;
             slot_expired <= '0;
+            flush_closing <= '0;
         end else begin
             for (int slot = 0; slot < SLOTS; slot++) begin
                 logic written_first;
@@ -565,6 +578,7 @@ module rua_packer #(
                     && !(written_first && (first_fill || first_evict))
                     && !(written_second && second_fill);
                 slot_valid[slot] <= remains || opened;
+                flush_closing[slot] <= close_begins ? (remains || opened) : (flush_closing[slot] && remains);
                 slot_expired[slot] <= remains && !opened && slot_timed[slot]
                     && (slot_expired[slot] || (slot_deadline[slot] == now[15:0]));
             end
@@ -1022,6 +1036,7 @@ module rua_packer #(
     end
 
     // Count the admitted flushes and grant the free ones in turn
+    logic       flush_room;
     logic       room_lifted;
     logic       room_open;
     logic [5:0] flush_admitted;
@@ -1298,7 +1313,7 @@ module rua_packer #(
                     end
                 end
                 default: begin
-                    if (slot_valid == '0) begin
+                    if (flush_closing == '0) begin
                         flush_state <= FLUSH_IDLE;
                         flush_done <= 1'b1;
                     end
