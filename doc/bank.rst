@@ -25,7 +25,9 @@ Port               Dir    Width  Function
 ``flush_start``    in     1      one-cycle pulse, starts a flush pass
 ``flush_done``     out    1      the pass has finished and its last entry has been pushed;
                                  cleared by ``flush_start`` and by reset
-``flush_room``     in     1      the packer has room for a flush
+``flush_grant``    in     1      this bank may issue a flush in this cycle
+``flush_wanted``   out    1      the scrubber has found a slot to flush
+``flush_issued``   out    1      a flush is in P
 ``vic_push``       out    1      one victim or flushed entry on ``vic_data``
 ``vic_data``       out    128    ``{insert_time[21:0], value[63:0], operation[1:0], key[39:0]}``
 ``vic_pop``        in     1      the packer removed one entry of this bank's victim FIFO
@@ -162,21 +164,27 @@ marked before it can come round at 512 however long the scrubber waits. Each
 mark is a flop of its own, cleared by every directory write to the slot. The
 marker reads the slot with the write of the cycle, like the other reads.
 
-A flush issues in L only while ``flush_room`` is high, in one of two ways:
+A flush issues in L only while ``flush_grant`` is high, in one of two ways:
 
 * in a cycle in which L holds no update and fewer than half the victim
   entries are in use (reserved or not yet popped), so that the flush leaves
   half of them to evictions,
-* after it has waited for 15 cycles with ``flush_room`` high, in the next
-  cycle in which one victim entry is free, whether L is busy or not.
+* after it has waited for 15 cycles with ``flush_grant`` high, in the next
+  cycle with a grant in which one victim entry is free, whether L is busy or
+  not.
 
-It therefore issues no later than the 16th cycle with room after the slot was
-found unless the victim FIFO is full. When it takes a busy L, the update in L
-stays there and the queue is not popped for that cycle. The packer holds
-``flush_room`` high unless a table has evicted in the last 32 cycles, no
-victim FIFO has been full in the last 32 cycles, the router port has not sent
-192 flits in a row with the flag low, and more than four records wait in its
-victim FIFOs or six closed packets wait for the router port.
+It therefore issues no later than the 16th cycle with a grant after the slot
+was found unless the victim FIFO is full. When it takes a busy L, the update
+in L stays there and the queue is not popped for that cycle. The packer gives
+every bank a grant in every cycle while no table has evicted in the last 32
+cycles, while a victim FIFO has been full in the last 32 cycles, and after the
+router port has sent 192 flits in a row with the pacing closed. Otherwise it
+grants only while at most four records wait in its victim FIFOs and fewer than
+six closed packets wait for the router port, only the banks whose
+``flush_wanted`` is set, in turn, and only while at most four flushed entries
+are admitted, from their grant to the cycle after it takes their records.
+A bank whose lookup stage is idle therefore flushes in its first cycle with a
+grant, and only a bank that is busy in every one of them takes L.
 
 A flush clears the valid bit in L, reads both words with the pending-data rule
 and pushes the entry in W. It therefore includes every update in P, M and W to
@@ -191,8 +199,9 @@ packer drains it. Each eviction would then wait in L for a ``vic_pop``, and a
 run of evicting updates to one bank would overflow its queue during the flush.
 Under the workload the evictions alone keep the packer intake and the router
 port busy seven cycles in eight, so four banks flushing in their idle cycles
-would fill the rows and the send queue behind them. ``flush_room`` limits the
-flushes to what the packer leaves while the tables evict. When the router port
+would fill the rows and the send queue behind them. The grants limit the
+flushes to what the packer leaves while the tables evict, and its grants keep
+a handful of them in flight at a time. When the router port
 is slower than the evictions, evictions wait for victim entries and a victim
 FIFO fills. When it is exactly as fast, the send queue stays long and the
 packer counts the flits sent without a turn for the flushes. In both cases the

@@ -173,8 +173,11 @@ flushed: it is removed from its table and sent to the packer like a victim. A
 scrubber in each bank examines one slot per cycle in turn and stops at an
 expired entry until it is flushed. A flush takes only the packer capacity
 that the evictions leave. While any table has evicted in the last 32 cycles, a
-flush waits until at most four records wait in the victim FIFOs and fewer than
-six closed packets wait for the router port. This pacing is lifted when the
+flush waits until at most four records wait in the victim FIFOs, fewer than
+six closed packets wait for the router port and fewer than four flushed
+entries are on their way from their bank to the packer, and the banks take
+these turns in rotation. A flushed record then reaches the router only in an
+intake turn that no bank's evictions need. This pacing is lifted when the
 router port is no faster than the evictions: when a victim FIFO has been
 full, and when the port has sent 192 flits while the pacing held every flush
 back. The evictions then already wait for the packer
@@ -182,10 +185,10 @@ or for the port, so a flush takes its turn with them, and updates that the
 packer cannot take are dropped and counted. Each case lifts the pacing from
 the 2nd to the 32nd cycle after it, and the eviction window also covers the
 2nd to the 32nd cycle after the eviction. An expired entry is then flushed
-in the next cycle in which the bank's lookup stage is idle and at most three of
-the bank's eight victim entries are in use. If the bank stays busy, the
+in the next cycle in which the pacing admits the bank's flush, its lookup stage
+is idle and at most three of its eight victim entries are in use. If the bank stays busy, the
 scrubber takes the lookup stage for one cycle after 16 cycles of waiting in
-which the packer had room; this also holds for an entry whose key is updated in
+which the pacing admitted its flush; this also holds for an entry whose key is updated in
 every cycle. Updates in flight to the flushed entry are merged into the flushed
 value, and later updates of that key start a new entry. An entry is flushed no
 earlier than its timeout. In a bank with idle lookup cycles it is flushed
@@ -198,9 +201,9 @@ router port takes to send 256 flits, until the pacing is lifted and a victim
 entry is free. An expired entry is then flushed within 128 cycles, plus that
 time, plus one tick after its timeout in a bank with idle lookup cycles, and
 in a busy bank each expired entry ahead of it in the scan can add 16 cycles
-plus that time. A busy bank's turn needs 16 cycles in which the packer had
-room, and a pacing that lifts for single cycles in that time gives one of
-them each time, so each such wait can then repeat up to 16 times. An age stops at 256 ticks, whatever the scrubber waits for
+plus that time. A busy bank's turn needs 16 cycles in which the pacing
+admitted its flush, and a pacing that lifts for single cycles in that time
+gives one of them each time, so each such wait can then repeat up to 16 times. An age stops at 256 ticks, whatever the scrubber waits for
 and however long the router port holds its credits, so every
 ``TABLE_TIMEOUT`` from 0 to 255 works.
 
@@ -387,7 +390,7 @@ Fingerprint match of a different key            the update retries its lookup on
                                                 slot; updates of the same key behind it stay behind it
 Scrubber and an update in one cycle             the update, and any retried update, has the lookup stage
                                                 unless the scrubber has waited 16 cycles in which the
-                                                packer had room
+                                                pacing admitted its flush
 Counter increment and a write to it             the write wins: the counter reads 0
 ``CREDIT`` write and a credit or flit           the written value wins
 ``LANE_ERROR`` clear and a new error            the new error's bit stays set

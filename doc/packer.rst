@@ -18,6 +18,7 @@ Port                 Dir    Width       Function
 ``clk``, ``rst``     in     1           core clock, synchronous reset (active high)
 ``scan_en``          in     1           test enable of the macros and clock gates
 ``vic_push``         in     4           one entry pushed into the bank's victim FIFO
+``vic_flushed``      in     4           the pushed entry is a flushed one (each bank's ``stat_flush``)
 ``evicting``         in     1           a table evicted an entry (any bank's ``stat_evict``)
 ``vic_data``         in     4 x 128     {insertion time [127:106], value [105:42],
                                         operation [41:40], key [39:0]}
@@ -28,7 +29,9 @@ Port                 Dir    Width       Function
 ``flush_start``      in     1           start a flush (pulse)
 ``bank_flush_done``  in     4           each bank's flush pass is over (level)
 ``flush_done``       out    1           the flush is complete (pulse)
-``flush_room``       out    1           the banks may issue flushes
+``flush_grant``      out    4           each bank may issue a flush in this cycle
+``flush_wanted``     in     4           each bank's scrubber has a slot to flush
+``flush_issued``     in     4           each bank has a flush in its probe stage
 ``credit_load``      in     1           load ``credit_value`` into the credit count
 ``credit_value``     in     6           value to load
 ``credit_count``     out    6           credit count
@@ -62,7 +65,12 @@ Intake
 ------
 
 In every cycle the intake looks at the heads of the non-empty FIFOs in
-round-robin order and considers the first two of them. It compares each head's
+round-robin order and considers the first two of them. While the flush pacing
+holds (below), the FIFOs with three or more entries come first, then those
+that hold an eviction, and those that hold only flushed records come last.
+A bank with a run of evictions is then served at the rate at which it evicts,
+and a flushed record takes only a turn that the evictions leave. Each FIFO
+entry keeps a flag for a flushed record for this. It compares each head's
 node (key bits 39:30) with the nodes of the sixteen open packets. A record joins
 the open packet of its node, or opens a new packet in a free slot. If all
 sixteen slots are open and none matches, the packet written least recently is
@@ -190,22 +198,35 @@ is ignored. The packer then proceeds in the following order.
    pushes its last flushed entry.
 2. It waits until every entry that was in the victim FIFOs at that moment has
    been taken by the intake.
-3. It stops the intake and closes every open packet, one per cycle.
-4. It pulses ``flush_done`` when no packet is open. Every packet closed by the
-   flush is in the send queue by then.
+3. It closes every packet that is open at that moment, one per cycle, while
+   the intake goes on. A record may still join such a packet before it
+   closes.
+4. It pulses ``flush_done`` when those packets are closed. Every packet closed
+   by the flush is in the send queue by then.
 
 Entries that the banks evict after their flush pass are not waited for, so a
-flush completes under full load. Records taken after the flush open new packets,
-which close by the usual rules.
+flush completes under full load. Records that open packets after the close
+began are not part of the flush, and their packets close by the usual rules.
 
-``flush_room`` tells the banks whether the packer can take flushed entries
-beyond the evictions. It is high unless ``evicting`` was seen in the last 32
-cycles and either more than four entries wait in the victim FIFOs or six or
-more closed packets wait in the send queue. The flag leaves a flop. Under the
-workload the evictions take seven of every eight port cycles, so a flush then
-fills the eighth and the rows and the victim entries stay free for the
-evictions. Without evictions a flush runs as fast as the banks allow, which
-the interface's flush bounds assume.
+``flush_grant`` tells each bank whether the packer can take a flushed entry
+from it beyond the evictions. The packer's room flag is high unless
+``evicting`` was seen in the last 32 cycles and either more than four entries
+wait in the victim FIFOs or six or more closed packets wait in the send queue.
+The flag leaves a flop. Under the workload the evictions take seven of every
+eight port cycles, so a flush then fills the eighth and the rows and the
+victim entries stay free for the evictions.
+
+While the tables evict and the pacing is not lifted, a bank may flush only in
+a cycle with its grant. The packer counts the flushed entries that it has
+admitted, from the cycle after their grant (``flush_issued``) to the cycle
+after the intake takes their records, and counts every grant of the cycle
+before as used. While the flag is high it grants the banks whose
+``flush_wanted`` is set, in round-robin order, as long as at most four flushed
+entries are then admitted. One opening of the flag therefore admits at most
+four flushed records, whatever the latency from the grant to the victim FIFO.
+In every other case each bank has a grant in every cycle. Without evictions a
+flush runs as fast as the banks allow, which the interface's flush bounds
+assume.
 
 A victim FIFO that is full (``VICTIM_DEPTH`` entries) also holds the flag
 high. The flag leaves a flop fed by two 5-bit timers, so an eviction or a full
@@ -214,10 +235,7 @@ stays full when the router port is slower than the evictions, which then
 already wait for the packer. Without this rule the send queue and the FIFOs
 would stay full for as long as such traffic lasts, and the banks would never
 flush. With it, a flush takes a victim entry in turn with the evictions, at
-the port's rate. Under the workload, where the port has an eighth to spare, a
-FIFO can fill only while a flush command closes the open packets and the
-intake stops for about 16 cycles. The bench's workload runs and its first two
-workload flushes gave the same figures with and without the rule.
+the port's rate.
 
 A port exactly as fast as the evictions fills no FIFO: the send queue stays
 at six or more closed packets, and the flag would stay low for as long as the
