@@ -140,6 +140,83 @@ set clock_after [latest_core_sink [core_sink_latencies]]
 puts [format "clock cells to SLVT on sinks later than %.0f ps: %d, latest core sink %.1f ps before, %.1f ps after" \
     [expr {1e12 * $clock_mark}] [dict size $clock_swapped] [expr {1e12 * $clock_before}] [expr {1e12 * $clock_after}]]
 puts [slack_line "after the clock cells"]
+
+# Clock the earliest core sinks later
+# Core clock skew at SS must stay within 80 ps. On trial-6 the router port's
+# output registers, behind the flit gate, came 80.2 ps before the latest
+# directory row, whose clock cells were SLVT already. While the skew exceeds
+# the mark, the SLVT clock cells on the path of a sink earlier than the
+# latest minus the mark take their LVT twins, if every sink that they clock
+# comes at least 20 ps before the latest. Of each path the cell nearest the
+# root that qualifies is taken, so that whole branches move together.
+proc core_skew {latencies} {
+    set times [dict values $latencies]
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+set skew_mark 77e-12
+set skew_room 20e-12
+set skew_before [core_skew [core_sink_latencies]]
+set skew_swapped {}
+for {set round 1} {$round <= 4} {incr round} {
+    set latencies [core_sink_latencies]
+    set latest [latest_core_sink $latencies]
+    if {[core_skew $latencies] <= $skew_mark} {
+        break
+    }
+
+    # Find the latest sink behind each clock cell
+    set reach {}
+    set paths {}
+    dict for {pin time} $latencies {
+        set cells [clock_path_cells $pin]
+        dict set paths $pin $cells
+        foreach inst $cells {
+            set name [$inst getName]
+            if {![dict exists $reach $name] || [dict get $reach $name] < $time} {
+                dict set reach $name $time
+            }
+        }
+    }
+
+    # Slow the highest qualifying cell on each early path
+    set count 0
+    dict for {pin time} $latencies {
+        if {$time >= $latest - $skew_mark} {
+            continue
+        }
+        set chosen ""
+        foreach inst [dict get $paths $pin] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[dict get $reach $name] > $latest - $skew_room} {
+                break
+            }
+            if {[string match *_ASAP7_75t_SL $master] && ![dict exists $clock_swapped $name]} {
+                set chosen $inst
+            }
+        }
+        if {$chosen eq "" || [dict exists $skew_swapped [$chosen getName]]} {
+            continue
+        }
+        set master [[$chosen getMaster] getName]
+        regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin
+        set twin_master [$db findMaster $twin]
+        if {$twin_master eq "NULL"} {
+            continue
+        }
+        $chosen swapMaster $twin_master
+        dict set skew_swapped [$chosen getName] [list $master $twin]
+        incr count
+    }
+    puts [format "skew round %d: %d clock cells to LVT, core skew %.1f ps" \
+        $round $count [expr {1e12 * [core_skew [core_sink_latencies]]}]]
+    if {$count == 0} {
+        break
+    }
+}
+set skew_after [core_skew [core_sink_latencies]]
+puts [slack_line "after the early clock cells"]
 for {set round 1} {$round <= $rounds} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
         -slack_max $setup_margin -sort_by_slack]
@@ -213,7 +290,7 @@ foreach path_end $hold_ends {
     }
 }
 puts "$clock_restored clock cell swaps taken back on [llength $hold_ends] failing hold paths"
-set swapped [dict merge $clock_swapped $swapped]
+set swapped [dict merge $clock_swapped $skew_swapped $swapped]
 
 # Mend the hold paths that still fail
 # The repair stage pads hold on the routing stage's extraction, before every
@@ -325,9 +402,13 @@ set out [open $reports/5_eco.txt w]
 puts $out $before
 puts $out [format "%d clock cells swapped to SLVT for the latest core sinks (%.1f ps before, %.1f ps after), %d taken back for hold" \
     [dict size $clock_swapped] [expr {1e12 * $clock_before}] [expr {1e12 * $clock_after}] $clock_restored]
+puts $out [format "%d clock cells swapped to LVT for the earliest core sinks (core skew %.1f ps before, %.1f ps after)" \
+    [dict size $skew_swapped] [expr {1e12 * $skew_before}] [expr {1e12 * $skew_after}]]
 puts $out "[dict size $swapped] cells swapped to SLVT, $restored taken back for hold"
 puts $out "[dict size $hold_swapped] cells swapped for the hold paths that still failed, $hold_restored taken back for setup"
 puts $out $after
+puts $out [format "core skew at SS %.1f ps, latest core sink %.1f ps" \
+    [expr {1e12 * [core_skew [core_sink_latencies]]}] [expr {1e12 * [latest_core_sink [core_sink_latencies]]}]]
 close $out
 puts [exec cat $reports/5_eco.txt]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
