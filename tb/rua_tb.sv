@@ -194,6 +194,9 @@ module rua_tb;
                                  test_flush_replay();
                              end
             "flush_replay":  test_flush_replay();
+            "flush_budget":  test_flush_budget();
+            "flush_budget_once":   test_flush_workload(BUDGET_FLUSHES, BUDGET_UPDATES);
+            "flush_budget_stall":  test_flush_workload_after_stall(BUDGET_FLUSHES, BUDGET_UPDATES);
             "packets":       test_packets();
             "lanes":         begin
                                  test_lanes();

@@ -100,14 +100,28 @@
 
     // Flush commands under the budget workload. Flushes may take only spare
     // capacity, so no update may be dropped during them or between them.
-    task automatic flushes_under_workload(int flushes);
+    // With updates set, flushes go on after the given number until that
+    // many updates have been offered.
+    task automatic flushes_under_workload(int flushes, longint updates = 0);
         localparam int WARM = 3000;
         logic [31:0] dropped [2];
+        logic [31:0] dropped_before;
         longint      start;
+        longint      start_flits;
+        longint      offered;
         int          gap;
+        int          flush;
+        string       which;
         reg_read(REG_UPDATES_DROPPED, dropped[0]);
-        note($sformatf("%0d flushes under the workload, %0d credits", flushes, router_depth));
+        dropped_before = dropped[0];
+        if (updates > 0) begin
+            note($sformatf("%0d or more flushes under the workload until %0d updates are offered, %0d credits", flushes, updates,
+                           router_depth));
+        end else begin
+            note($sformatf("%0d flushes under the workload, %0d credits", flushes, router_depth));
+        end
         start = sender.offered_updates;
+        start_flits = flits_seen;
         feeding = 1'b1;
         fork
             feed_workload();
@@ -118,15 +132,15 @@
               $sformatf("%0d updates dropped under the workload before the first flush", dropped[1] - dropped[0]));
         dropped[0] = dropped[1];
 
-        for (int flush = 0; flush < flushes; flush++) begin
+        for (flush = 0; flush < flushes || sender.offered_updates - start < updates; flush++) begin
+            which = (updates > 0) ? $sformatf("flush %0d", flush + 1) : $sformatf("flush %0d of %0d", flush + 1, flushes);
             flush_and_wait(1'b1, 1'b1);
             check(flush_last_cycles <= FLUSH_WORKLOAD_CYCLES,
-                  $sformatf("flush %0d of %0d under the workload: FLUSH_BUSY still set %0d cycles after the write, %0d stated",
-                            flush + 1, flushes, flush_last_cycles, FLUSH_WORKLOAD_CYCLES));
+                  $sformatf("%s under the workload: FLUSH_BUSY still set %0d cycles after the write, %0d stated",
+                            which, flush_last_cycles, FLUSH_WORKLOAD_CYCLES));
             reg_read(REG_UPDATES_DROPPED, dropped[1]);
             check(dropped[1] == dropped[0],
-                  $sformatf("flush %0d of %0d under the workload: UPDATES_DROPPED rose from %0d to %0d", flush + 1, flushes,
-                            dropped[0], dropped[1]));
+                  $sformatf("%s under the workload: UPDATES_DROPPED rose from %0d to %0d", which, dropped[0], dropped[1]));
             dropped[0] = dropped[1];
 
             // Traffic alone until the next flush
@@ -134,15 +148,20 @@
             wait_cycles(gap);
             reg_read(REG_UPDATES_DROPPED, dropped[1]);
             check(dropped[1] == dropped[0],
-                  $sformatf("%0d updates dropped in the %0d cycles after flush %0d of %0d", dropped[1] - dropped[0], gap,
-                            flush + 1, flushes));
+                  $sformatf("%0d updates dropped in the %0d cycles after %s", dropped[1] - dropped[0], gap, which));
             dropped[0] = dropped[1];
         end
         feeding = 1'b0;
         wait_offered();
         reg_read(REG_UPDATES_DROPPED, dropped[1]);
-        note($sformatf("%0d updates offered under the workload, %0d dropped since reset", sender.offered_updates - start,
+        check(dropped[1] == dropped[0],
+              $sformatf("%0d updates dropped as the workload ended", dropped[1] - dropped[0]));
+        offered = sender.offered_updates - start;
+        note($sformatf("%0d updates offered under the workload with %0d flushes, %0d dropped since reset", offered, flush,
                        dropped[1]));
+        note($sformatf("under the workload: %0d updates kept per 1000 offered, %0d flits per 1000 updates",
+                       (offered - longint'(dropped[1] - dropped_before)) * 1000 / offered,
+                       (flits_seen - start_flits) * 1000 / offered));
 
         // Account the drops, so that the end check looks at the records
         expected_drops = dropped[1];
@@ -150,11 +169,11 @@
         check_accounting(1'b0, 0);
     endtask
 
-    task automatic test_flush_workload();
+    task automatic test_flush_workload(int flushes = 2, longint updates = 0);
         watchdog_cycles = cycle + 40000;
         power_on();
         bring_up(CTRL_AGE_EN);
-        flushes_under_workload(2);
+        flushes_under_workload(flushes, updates);
     endtask
 
     // Flush commands under the workload after the victim FIFOs were full
@@ -163,9 +182,8 @@
     // FIFOs lifted the flush pacing for 32 cycles, so by the time the
     // workload starts the flushes must again wait for room, and none of
     // them may cost a drop. No core reset lies between the two parts.
-    task automatic test_flush_workload_after_stall();
+    task automatic test_flush_workload_after_stall(int flushes = 4, longint updates = 0);
         localparam int STALL_LIMIT = 5000;
-        localparam int FLUSHES = 4;
         logic [31:0] dropped;
         logic [31:0] credits;
         longint      stall_cycle;
@@ -210,7 +228,27 @@
                         credits[5:0], router_depth, credit_delay, CREDIT_DELAY));
 
         // Run the workload in the same reset
-        flushes_under_workload(FLUSHES);
+        flushes_under_workload(flushes, updates);
+    endtask
+
+    // Four or more flush commands under the budget workload, until 10,500
+    // updates are offered, both from bring-up and after a stall in the
+    // same reset. A drop needs a burst of evictions in one bank while
+    // flushed records wait in the other victim FIFOs, which few seeds give,
+    // so each case runs in several parts, each from a core reset.
+    localparam int BUDGET_FLUSHES = 4;
+    localparam longint BUDGET_UPDATES = 10500;
+    localparam int BUDGET_PARTS = 3;
+
+    task automatic test_flush_budget(int parts = BUDGET_PARTS);
+        for (int part = 0; part < parts; part++) begin
+            note($sformatf("budget flushes from bring-up, part %0d of %0d", part + 1, parts));
+            test_flush_workload(BUDGET_FLUSHES, BUDGET_UPDATES);
+        end
+        for (int part = 0; part < parts; part++) begin
+            note($sformatf("budget flushes after a stall, part %0d of %0d", part + 1, parts));
+            test_flush_workload_after_stall(BUDGET_FLUSHES, BUDGET_UPDATES);
+        end
     endtask
 
     // Write CTRL.FLUSH with the credits withheld, and return them some
