@@ -44,6 +44,7 @@ foreach corner {slow typ fast} {
 # hold at the lane data pins: 5 ps.
 set signal_slew_mark 300.0
 set clock_slew_mark 58.0
+set tree_slew_mark 80.0
 set lane_hold_mark 5.0
 # Loads a split buffer drives at most
 set split_loads 30
@@ -138,9 +139,25 @@ proc worst_clock_pin_slew {net} {
     return [list $worst $leaf]
 }
 
+# The worst SS slew at the inputs of the tree cells and gates on a clock net
+proc worst_tree_input_slew {net} {
+    set worst 0.0
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+            set slew [get_property [sta_pin $iterm] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
 # Find the nets over the marks, all before any edit
 set signal_nets {}
 set clock_nets {}
+set tree_nets {}
 foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type ni {SIGNAL CLOCK}} {
@@ -152,6 +169,12 @@ foreach net [$block getNets] {
     }
     if {$type eq "CLOCK" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
         lassign [worst_clock_pin_slew $net] worst leaf
+        if {!$leaf && [tree_cell [$driver getInst]]} {
+            set tree_worst [worst_tree_input_slew $net]
+            if {$tree_worst > $tree_slew_mark} {
+                lappend tree_nets $net $tree_worst
+            }
+        }
         if {$worst > $clock_slew_mark} {
             if {$leaf} {
                 lappend clock_nets $net $worst
@@ -356,7 +379,7 @@ foreach {iterm slack} $data_hold_ends {
 }
 
 # Leave the routed database as it is when nothing is over a mark
-if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $short_flops] && ![llength $short_heads] && ![llength $short_data] && !$repair_setup} {
+if {![llength $signal_nets] && ![llength $clock_nets] && ![llength $tree_nets] && ![llength $short_flops] && ![llength $short_heads] && ![llength $short_data] && !$repair_setup} {
     note "0 signal nets split, 0 clock leaves given a twin, 0 lane capture flops padded, 0 buffers"
     note "nothing over the marks, no routing"
     close $log
@@ -442,6 +465,34 @@ foreach {net worst} $clock_nets {
         [$net getName] $worst [llength $far_group] [llength $loads] [$master getName]]
 }
 
+# Tree nets: twins of the driver for the far groups of its loads
+# On the tree stage of 9b47967 one level-4 buffer of the core tree drove 54
+# leaf buffers (65 fF) across banks 0 and 1, whose inputs saw up to 167 ps at
+# SS, and its branches held the latest core sinks at 367 ps against the
+# 350 ps limit. A tree net whose buffer and gate inputs see more than the mark
+# at SS is split by location into two to four groups, and its driver takes a
+# twin at the centre of each group but the nearest, fed from its own input
+# net. On that stage's placement estimate the two nets over 80 ps, split so,
+# took the latest sink from 367.0 to 345.4 ps and the core skew from 95.6 to
+# 74.0 ps.
+set tree_twins 0
+foreach {net worst} $tree_nets {
+    set count [expr {$worst > 150.0 ? 4 : ($worst > 110.0 ? 3 : 2)}]
+    set loads [loads_of $net]
+    set input_net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    dict set touched [$net getName] $net
+    dict set touched [$input_net getName] $input_net
+    set twins [clone_driver $net [group_loads $loads $count] clktree]
+    foreach twin $twins {
+        lappend new_insts $twin
+        set twin_net [[$twin findITerm Y] getNet]
+        dict set touched [$twin_net getName] $twin_net
+        incr tree_twins
+    }
+    note [format "tree net %s: worst input slew %.1f ps at SS on %d loads, %d twins of %s" \
+        [$net getName] $worst [llength $loads] [llength $twins] [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
 # Lane capture flops: a buffer ahead of D where shift hold is short
 set padded 0
 foreach {inst slack} $short_flops {
@@ -490,8 +541,8 @@ foreach {iterm slack count} $short_data {
 }
 note [format "data hold: %d pins under the %.0f ps mark, %d padded with %d delay cells, %d without setup room" \
     [expr {[llength $data_hold_ends] / 2}] $data_hold_mark [expr {[llength $short_data] / 3}] $data_pads $data_no_room]
-note [format "%d signal nets split, %d clock leaves given a twin, %d lane capture flops padded, %d scan head delay cells, %d buffers" \
-    [expr {[llength $signal_nets] / 2}] [expr {[llength $clock_nets] / 2}] $padded $head_pads $added]
+note [format "%d signal nets split, %d clock leaves given a twin, %d tree nets split with %d twins, %d lane capture flops padded, %d scan head delay cells, %d buffers" \
+    [expr {[llength $signal_nets] / 2}] [expr {[llength $clock_nets] / 2}] [expr {[llength $tree_nets] / 2}] $tree_twins $padded $head_pads $added]
 
 # Setup: the chosen registers take their clock through a delay buffer
 # Registers on one leaf net share a buffer beside them, up to 24 of them.
