@@ -211,9 +211,7 @@ the same way after they were built.
        cycles. The packer page had said that no FIFO fills under the
        workload.
      - low
-     - The packer page states the case. The bench's workload runs and its
-       two workload flushes gave the same figures with and without the rule,
-       and the four workload flushes after a stall drop nothing.
+     - The intake goes on while a flush closes its packets (DR-21).
      - |workload|, |flush|
    * - DR-20
      - ``flush_room`` leaves a flop fed by the two 32-cycle timers, so a full
@@ -222,10 +220,29 @@ the same way after they were built.
      - low
      - The interface and the packer page give the cycles.
      - \-
+   * - DR-21
+     - Flush commands under the budget workload dropped one or two updates in
+       about one run in eleven. One opening of ``flush_room`` admitted up to
+       a dozen flushed records, since the flag was registered from counts
+       that left out the flushes of the last three cycles. Once queued, the
+       flushed records took round-robin intake turns like evictions, the
+       intake stopped for about 16 cycles while the flush closed its
+       packets, and a bank with a run of evictions was served one cycle in
+       three or four, so its queue overflowed. A bank that waited for room
+       also took a busy lookup stage after 16 cycles.
+     - high
+     - Each bank flushes only with a grant. The packer counts the flushed
+       entries from their grant until the intake has taken them and keeps
+       at most four admitted. While the pacing holds, the intake serves
+       FIFOs with three or more entries first and FIFOs with only flushed
+       records last. The close of a flush leaves the intake running, and
+       the forced turn counts cycles with a grant.
+     - |flush_budget|
 
 .. |workload| replace:: bench run ``workload``
 .. |combine| replace:: bench run ``combine``
 .. |flush| replace:: bench run ``flush``
+.. |flush_budget| replace:: bench run ``flush_budget``
 .. |burst| replace:: bench run ``packer`` (burst part)
 .. |packets| replace:: bench run ``packets``
 .. |resets| replace:: bench run ``resets``

@@ -177,7 +177,7 @@ C. The `[[allow]]` list for lockup latches must follow the layout, since a
 11. The flush run's first workload flush after a stall drops one update on
     seed 21, on the RTL of 8f36780 as on main; the bench's seed 7 and seeds
     3, 5 and 11 drop nothing (`workload_flush_seed21`, not traced).
-12. A busy bank's forced turn needs 16 cycles with room. At a port no faster
+12. A busy bank's forced turn needs 16 cycles with a grant. At a port no faster
     than the evictions, a pacing that lifts for single cycles gives one each
     time, so the 256-flit wait can repeat up to 16 times for one entry; no
     bench run shows that case (`busy_bank_single_cycle_room`).
