@@ -147,15 +147,18 @@ puts [slack_line "after the clock cells"]
 # directory row, whose clock cells were SLVT already. While the skew exceeds
 # the mark, the SLVT clock cells on the path of a sink earlier than the
 # latest minus the mark take their LVT twins, if every sink that they clock
-# comes at least 20 ps before the latest. Of each path the cell nearest the
-# root that qualifies is taken, so that whole branches move together.
+# comes at least 30 ps before the latest. Of each path the cell nearest the
+# root that qualifies is taken, so that whole branches move together. A
+# round that does not lower the skew is taken back and ends the step: tried
+# on the tree stage's database of 9b47967, where the latest branch itself
+# was late, rounds of such swaps took the skew from 87.5 to 100.3 ps.
 proc core_skew {latencies} {
     set times [dict values $latencies]
     return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
 }
 
 set skew_mark 77e-12
-set skew_room 20e-12
+set skew_room 30e-12
 set skew_before [core_skew [core_sink_latencies]]
 set skew_swapped {}
 for {set round 1} {$round <= 4} {incr round} {
@@ -180,6 +183,8 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 
     # Slow the highest qualifying cell on each early path
+    set skew_round_before [core_skew $latencies]
+    set round_swapped {}
     set count 0
     dict for {pin time} $latencies {
         if {$time >= $latest - $skew_mark} {
@@ -206,14 +211,23 @@ for {set round 1} {$round <= 4} {incr round} {
             continue
         }
         $chosen swapMaster $twin_master
-        dict set skew_swapped [$chosen getName] [list $master $twin]
+        dict set round_swapped [$chosen getName] [list $master $twin]
         incr count
     }
+    set skew_round_after [core_skew [core_sink_latencies]]
     puts [format "skew round %d: %d clock cells to LVT, core skew %.1f ps" \
-        $round $count [expr {1e12 * [core_skew [core_sink_latencies]]}]]
+        $round $count [expr {1e12 * $skew_round_after}]]
     if {$count == 0} {
         break
     }
+    if {$skew_round_after > $skew_round_before - 0.5e-12} {
+        dict for {name masters} $round_swapped {
+            [[ord::get_db_block] findInst $name] swapMaster [$db findMaster [lindex $masters 0]]
+        }
+        puts "skew round $round taken back"
+        break
+    }
+    set skew_swapped [dict merge $skew_swapped $round_swapped]
 }
 set skew_after [core_skew [core_sink_latencies]]
 puts [slack_line "after the early clock cells"]
