@@ -86,7 +86,6 @@
       "+test=evict +seed=303",
       "+test=evict +seed=312",
       "+test=flush +seed=7",
-      "+test=flush_budget +seed=4",
       "+test=packets +seed=8",
       "+test=lanes +seed=9",
       "+test=registers +seed=10",

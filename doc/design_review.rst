@@ -237,12 +237,11 @@ the same way after they were built.
        FIFOs with three or more entries first and FIFOs with only flushed
        records last. The close of a flush leaves the intake running, and
        the forced turn counts cycles with a grant.
-     - |flush_budget|
+     - |flush| (``test_flush_budget``)
 
 .. |workload| replace:: bench run ``workload``
 .. |combine| replace:: bench run ``combine``
 .. |flush| replace:: bench run ``flush``
-.. |flush_budget| replace:: bench run ``flush_budget``
 .. |burst| replace:: bench run ``packer`` (burst part)
 .. |packets| replace:: bench run ``packets``
 .. |resets| replace:: bench run ``resets``

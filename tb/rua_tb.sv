@@ -192,6 +192,7 @@ module rua_tb;
                                  test_flush_congested();
                                  test_flush_held_eviction();
                                  test_flush_replay();
+                                 test_flush_budget();
                              end
             "flush_replay":  test_flush_replay();
             "flush_budget":  test_flush_budget();

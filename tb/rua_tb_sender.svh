@@ -9,6 +9,11 @@ class stimulus;
     logic [39:0]     used_keys [logic [41:0]];
 
     function new(int seed);
+        reseed(seed);
+    endfunction
+
+    // Start the generator again from a seed, keeping the keys used so far
+    function void reseed(int seed);
         state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
         if (state == 0) begin
             state = 1;

@@ -232,23 +232,23 @@
     endtask
 
     // Four or more flush commands under the budget workload, until 10,500
-    // updates are offered, both from bring-up and after a stall in the
-    // same reset. A drop needs a burst of evictions in one bank while
-    // flushed records wait in the other victim FIFOs, which few seeds give,
-    // so each case runs in several parts, each from a core reset.
+    // updates are offered, from bring-up and after a stall in the same
+    // reset, each part from a core reset. A drop needs a burst of evictions
+    // in one bank while flushed records wait in the other victim FIFOs,
+    // which few seeds give, so each part draws its stimulus from a seed of
+    // its own whatever the run's seed.
     localparam int BUDGET_FLUSHES = 4;
     localparam longint BUDGET_UPDATES = 10500;
-    localparam int BUDGET_PARTS = 3;
+    localparam int BUDGET_ONCE_SEED = 20;
+    localparam int BUDGET_STALL_SEED = 96;
 
-    task automatic test_flush_budget(int parts = BUDGET_PARTS);
-        for (int part = 0; part < parts; part++) begin
-            note($sformatf("budget flushes from bring-up, part %0d of %0d", part + 1, parts));
-            test_flush_workload(BUDGET_FLUSHES, BUDGET_UPDATES);
-        end
-        for (int part = 0; part < parts; part++) begin
-            note($sformatf("budget flushes after a stall, part %0d of %0d", part + 1, parts));
-            test_flush_workload_after_stall(BUDGET_FLUSHES, BUDGET_UPDATES);
-        end
+    task automatic test_flush_budget();
+        note($sformatf("budget flushes from bring-up, stimulus seed %0d", BUDGET_ONCE_SEED));
+        stim.reseed(BUDGET_ONCE_SEED);
+        test_flush_workload(BUDGET_FLUSHES, BUDGET_UPDATES);
+        note($sformatf("budget flushes after a stall, stimulus seed %0d", BUDGET_STALL_SEED));
+        stim.reseed(BUDGET_STALL_SEED);
+        test_flush_workload_after_stall(BUDGET_FLUSHES, BUDGET_UPDATES);
     endtask
 
     // Write CTRL.FLUSH with the credits withheld, and return them some
