@@ -2,19 +2,19 @@ Flush grants
 ============
 
 Flush commands under the budget workload dropped updates on the RTL of
-5f4614c. The bench run ``flush_budget`` (from 32ecd31) flushes four times or
-more until 10,500 updates have been offered, in three parts from bring-up and
-three after a router stall with drops, each from a core reset. On seed 4 it
-fails on 5f4614c in three of its six parts (mend-7):
+5f4614c. ``test_flush_budget``, in the bench's ``flush`` run from 69768e6,
+flushes four times or more until 10,500 updates have been offered, once from
+bring-up and once after a router stall with drops, each from a core reset
+and each with a stimulus seed of its own (20 and 96). On the RTL of 5f4614c
+both parts drop (mend-7, a build with the compiler at -O0):
 
 ::
 
-    ERROR: cycle 5641: flush 1 under the workload: UPDATES_DROPPED rose from 0 to 1
-    ERROR: cycle 26931: flush 3 under the workload: UPDATES_DROPPED rose from 0 to 4
-    ERROR: cycle 61661: flush 3 under the workload: UPDATES_DROPPED rose from 132 to 133
+    ERROR: cycle 95691: flush 4 under the workload: UPDATES_DROPPED rose from 0 to 1
+    ERROR: cycle 107071: flush 1 under the workload: UPDATES_DROPPED rose from 130 to 131
 
-Over seeds 1 to 100 one such part dropped on 14 seeds from bring-up and on 9
-after a stall (pace-9), one to four updates each.
+Over seeds 1 to 100 a run of four or more such flushes dropped on 14 seeds
+from bring-up and on 9 after a stall (pace-9), one to four updates each.
 
 Cause
 -----
@@ -68,7 +68,8 @@ pace-9      5f4614c             ``flush_budget_once`` and ``_stall``,       14 a
 pace-10     6a13e3b             ``fw`` 1 to 250, ``fws`` 1 to 180           seeds 29, 185; 94
 pace-11     379e3cd             ``fw`` 1 to 300, ``fws`` 1 to 240           seeds 290 and 294 (replays); none
 pace-12     379e3cd             ``wl`` 1 to 120                             seed 43 (replays)
-mend-7      5f4614c, 9b47967    ``flush_budget`` seed 4                     fails on 5f4614c, passes
+mend-7      5f4614c, 2fccb14    ``flush`` seed 7 with                       fails on 5f4614c in both
+                                ``test_flush_budget``                       parts, passes
 mend-8      9b47967             ``flush_budget_once`` and ``_stall``,       none; flushes 1,250 to 1,750
                                 seeds 1 to 100 each                         cycles, 1,000 kept per 1,000
 ==========  ==================  ==========================================  ===============================
@@ -77,7 +78,7 @@ On 9b47967 the bench runs ``flush`` (seeds 7 and 21), ``combine`` (5),
 ``workload`` (1) and ``ageing_rules`` (5) pass (mend-8). The workload run
 gives 1,000 updates per kcycle and 876 flits per kupdate. A scratch build of
 379e3cd with the C++ compiler at -O0 ran every bench run of design.json but
-``flush_budget`` and passed (bench-8), with the flush run's workload flushes
+the budget test and passed (bench-8), with the flush run's workload flushes
 at 1,450 to 1,650 cycles and the slow-port lone keys at 1,328 to 2,904
 cycles against 77,528.
 
@@ -94,5 +95,6 @@ flush command, and two in 300 runs with five. It is listed as
 ``workload_replay_burst`` in ``signoff/pending``.
 
 Not run: the whole bench through ``scripts/run_bench.sh`` on the new RTL
-before the sign-off run, and seeds of ``flush_budget`` other than 4 inside
-the committed run.
+before the sign-off run. The sweeps of pace-9 and mend-8 used the dev runs
+``flush_budget_once`` and ``flush_budget_stall`` with the run's seed as the
+stimulus seed, before the budget test moved into the flush run.
