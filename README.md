@@ -174,9 +174,13 @@ C. The `[[allow]]` list for lockup latches must follow the layout, since a
     slow-port round, but its fast-port rounds catch them in only 13 and 3 of
     96, and its write offsets assume that every register write lands the
     same number of cycles after its request (runs/interface_mends.rst).
-11. The flush run's first workload flush after a stall drops one update on
-    seed 21, on the RTL of 8f36780 as on main; the bench's seed 7 and seeds
-    3, 5 and 11 drop nothing (`workload_flush_seed21`, not traced).
+11. **Replay bursts** (`workload_replay_burst`): under the budget workload a
+    bank's three-entry queue overflows when it receives a run of updates
+    while two of its lookups replay on fingerprint matches of other keys. A
+    scratch probe found one drop in 120 runs of 16,000 updates without a
+    flush command (pace-12) and two in 300 runs with five flush commands
+    (pace-11), with no flush in the way (runs/flush_grants.rst). The bench's
+    runs drop nothing there.
 12. A busy bank's forced turn needs 16 cycles with a grant. At a port no faster
     than the evictions, a pacing that lifts for single cycles gives one each
     time, so the 256-flit wait can repeat up to 16 times for one entry; no
