@@ -1,8 +1,8 @@
 # Clock tree, routing and final layout
 
-# Detailed routing runs for about an hour at this size, so these stages take
-# eight threads
-ROUTE_THREADS := 8
+# Detailed routing runs for over an hour at this size and nothing else of the
+# flow runs beside it, so these stages take twelve of the fifteen threads
+ROUTE_THREADS := 12
 RUN_ROUTE_STAGE = scripts/flow_vars.sh $(BUILD_DIR) && \
     $(STAGE_ENV) NUM_CORES=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 ROUTE_SETTINGS := $(STAGE_SETTINGS) ROUTE_THREADS
