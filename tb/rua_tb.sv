@@ -193,9 +193,11 @@ module rua_tb;
                                  test_flush_held_eviction();
                                  test_flush_replay();
                                  test_flush_budget();
+                                 test_flush_turns();
                              end
             "flush_replay":  test_flush_replay();
             "flush_budget":  test_flush_budget();
+            "flush_turns":   test_flush_turns();
             "flush_budget_once":   test_flush_workload(BUDGET_FLUSHES, BUDGET_UPDATES);
             "flush_budget_stall":  test_flush_workload_after_stall(BUDGET_FLUSHES, BUDGET_UPDATES);
             "packets":       test_packets();

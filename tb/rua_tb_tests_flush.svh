@@ -251,6 +251,82 @@
         test_flush_workload_after_stall(BUDGET_FLUSHES, BUDGET_UPDATES);
     endtask
 
+    // Flush turns in rotation while a table evicts. Every slot of every
+    // table holds an entry, and a new key for one window of bank 0 every six
+    // cycles keeps bank 0 evicting, so the pacing holds the flush to its
+    // turns. Each record of an entry held at the write belongs to the flush
+    // or, in bank 0, to an eviction, and the last one of each bank ends its
+    // flush pass. With turns in rotation the four passes end together: the
+    // earliest within a tenth of the latest.
+    localparam int TURNS_STREAM_GAP = 5;
+    localparam int TURNS_STREAM = 300;
+
+    task automatic test_flush_turns();
+        bit          streamed [logic [41:0]];
+        longint      pass_end [4];
+        int          held [4];
+        longint      write_cycle;
+        longint      earliest;
+        longint      latest;
+        logic [31:0] dropped;
+        update_t     update;
+        watchdog_cycles = cycle + 20000;
+        power_on();
+        bring_up('0);
+        note("flush turns: every slot filled, bank 0 evicting");
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                offer(placed_update(bank, slot, random_below(256), 2'(random_below(4)), random_below(16)));
+            end
+        end
+        wait_offered();
+        record_log.delete();
+        record_logging = 1'b1;
+        for (int i = 0; i < TURNS_STREAM; i++) begin
+            update = placed_update(0, 0, random_below(256), 2'(random_below(4)), random_below(16));
+            streamed[{update.key, update.op}] = 1'b1;
+            offer(update);
+            offer_idle(TURNS_STREAM_GAP);
+        end
+        wait_cycles(200);
+        flush_and_wait(1'b1, 1'b1);
+        write_cycle = flush_write_request;
+        wait_offered();
+        wait_router_quiet();
+        record_logging = 1'b0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            pass_end[bank] = 0;
+            held[bank] = 0;
+        end
+        foreach (record_log[i]) begin
+            int bank;
+            bank = bank_of(record_log[i].key, record_log[i].op);
+            if (record_log[i].cycle > write_cycle && !streamed.exists({record_log[i].key, record_log[i].op})) begin
+                held[bank]++;
+                if (record_log[i].cycle - write_cycle > pass_end[bank]) begin
+                    pass_end[bank] = record_log[i].cycle - write_cycle;
+                end
+            end
+        end
+        note($sformatf("flush turns: passes end %0d, %0d, %0d and %0d cycles after the write, with %0d, %0d, %0d and %0d held records",
+                       pass_end[0], pass_end[1], pass_end[2], pass_end[3], held[0], held[1], held[2], held[3]));
+        earliest = pass_end[0];
+        latest = pass_end[0];
+        for (int bank = 1; bank < BANKS; bank++) begin
+            earliest = (pass_end[bank] < earliest) ? pass_end[bank] : earliest;
+            latest = (pass_end[bank] > latest) ? pass_end[bank] : latest;
+        end
+        check(held[1] == SLOTS && held[2] == SLOTS && held[3] == SLOTS,
+              $sformatf("flush turns: banks 1 to 3 sent %0d, %0d and %0d of their %0d entries", held[1], held[2], held[3], SLOTS));
+        check(earliest * 10 >= latest * 9,
+              $sformatf("flush turns: a bank ended its pass %0d cycles after the write and another %0d, not in rotation",
+                        earliest, latest));
+        reg_read(REG_UPDATES_DROPPED, dropped);
+        check(dropped == 0, $sformatf("flush turns: %0d updates dropped", dropped));
+        drain();
+        check_accounting(1'b1, 0);
+    endtask
+
     // Write CTRL.FLUSH with the credits withheld, and return them some
     // cycles after the request
     task automatic flush_then_credits(int delay);
