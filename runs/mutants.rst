@@ -154,3 +154,55 @@ each, which is more than their added cycles give, and no idle machine was
 measured. Whether the scrubber parks an update depends on where each flush
 falls in the four-cycle round of the pairs. The parks were counted only on the
 scratch copy, and the scrubber and victim parts use bank 0 alone.
+
+
+Run mutants-4
+-------------
+
+``signoff run signoff/rua.toml --only mutants`` on b8c22dd (the RTL of
+379e3cd) passed with 28 of 30 and 19 of 20 (2,310 s). The survivors were 11,
+20 and 90, the last two in the flush grants of the packer:
+
+* 20: bit 2 of the ``grant_next`` value of the last of the four grant steps
+  stuck at 1 (the ``$or`` that feeds the step's result, read from the
+  mutated netlist). When the fourth bank from the grant pointer takes a
+  grant, bank 2 takes one too.
+* 90: ``grant_bank[0]`` inverted at the register's output, so the pointer
+  that the next grant reads is not the one that the last grant stored.
+
+The flush run now ends with ``test_flush_turns`` (fc3d02a). Every slot of
+every table holds an entry, ageing is off, and a new key for one window of
+bank 0 every six cycles keeps bank 0 evicting while CTRL.FLUSH is written.
+The pacing then holds the flush to its turns, and with turns in rotation the
+four banks end their flush passes together. The run checks that the earliest
+pass end lies within a tenth of the latest. A pass ends with the last record
+of an entry that the bank held at the write.
+
+The bench was rebuilt at -O0 with the mutants folder's own build command and
+the new test, and run with ``+test=flush_turns +seed=7``:
+
+=====================================  ==============================  ========
+Design                                 Pass ends after the write         Result
+=====================================  ==============================  ========
+no mutant                              899, 885, 878, 899 cycles       pass
+mutant 90                              926, 683, 919, 683 cycles       fails
+mutant 20                              899, 885, 878, 899 cycles       pass
+=====================================  ==============================  ========
+
+On the unmutated RTL the pass ends of seeds 1 to 13 spread by 7 to 35
+cycles, around 885. Hand-made copies of the RTL, built at -O0 in a scratch
+folder, gave the following. With bank 2 granted in every cycle of the pacing,
+the pass ends are 1,026, 1,054, 471 and 1,040 cycles and the check fails; the
+same copy also fails the flush bound of the run's first part. With bank 2
+granted beside every grant of the first step, they are 927, 920, 555 and 927
+and the check fails. Beside the grants of the second, third or fourth step
+the copies pass. A second part with 0, 128, 128 and 64 entries in the four
+tables did not catch those three copies either and was not kept.
+
+Mutant 20 stays a survivor. The fourth step grants only when the first three
+banks from the pointer want no flush in that cycle, so bank 2 is then
+either the granted bank itself or a bank that wanted no flush. It uses the
+extra grant only if its scrubber finds an entry in the next cycle, and the
+flush is then one beyond the count of four, which the next cycle's count
+makes up. No bench run shows a difference at the ports. This reasoning was
+not checked by a proof or a trace of the mutant.

@@ -143,10 +143,13 @@ C. The `[[allow]]` list for lockup latches must follow the layout, since a
    clock tree stage. On trial-6 the step found no register to move: the 66
    endpoints under its 5 ps mark all had LVT cells, and the ECO's swaps
    took setup from -10.3 to +5.5 ps. Hold at FF is +0.23 ps in sign-off.
-4. Two mutants survive with no port behaviour in the specification that
-   tells them apart: the lane write-half reset (11) and a clock gate's test
-   enable (110); see runs/mutants.rst. signoff-R reads 29 of 30 and 20 of
-   20, with 11 the only survivor.
+4. Mutant survivors. The lane write-half reset (11) and a clock gate's test
+   enable (110) have no port behaviour in the specification that tells them
+   apart. In the flush grants, bank 2 granted beside every grant of the
+   last of the four grant steps (20) survives the flush run's rotation
+   test, which catches the inverted grant pointer (90); the extra grant
+   goes to a bank that wanted no flush in that cycle, and no run shows it at
+   the ports (mutants-4, runs/mutants.rst).
 5. The bench's flush check takes the packet count from the reference model,
    which allows 216 packets where the design closed 186 and 191 on seeds 303
    and 312, so the check is 210 and 175 cycles looser there than the bound;
