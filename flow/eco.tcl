@@ -401,6 +401,59 @@ foreach path_end $setup_ends {
 }
 puts "[dict size $hold_swapped] hold swaps kept, $hold_restored taken back on [llength $setup_ends] failing setup paths"
 set swapped [dict merge $swapped $hold_swapped]
+
+# Speed up the hold pads on the setup paths that still fail
+# The repair stage pads hold on the routing stage's extraction and then
+# routes every net again, so a pad can come out longer than its path needs.
+# On trial-7 two HB1xp67 pads ahead of a key macro's read address left setup
+# at -11.2 ps at SS, with hold at +50.1 ps at FF. Each LVT pad on a setup
+# path that still fails takes its SLVT twin, which keeps every cell and
+# wire, and goes back if a hold path through it then reads under the repair
+# stage's 5 ps mark at either corner.
+set hold_mark 5e-12
+set pad_swapped {}
+set setup_ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+foreach path_end $setup_ends {
+    foreach inst [path_instances $path_end] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $swapped $name] || [dict exists $pad_swapped $name] || ![regexp {^HB} $master]} {
+            continue
+        }
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+            continue
+        }
+        set twin_master [$db findMaster $twin]
+        if {$twin_master eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $twin_master
+        dict set pad_swapped $name [list $master $twin]
+    }
+}
+set pad_restored 0
+dict for {name masters} $pad_swapped {
+    set inst [[ord::get_db_block] findInst $name]
+    set hold_slack 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set slack [get_property [sta_pin $iterm] slack_min]
+            if {$slack < $hold_slack} {
+                set hold_slack $slack
+            }
+        }
+    }
+    if {$hold_slack < $hold_mark} {
+        $inst swapMaster [$db findMaster [lindex $masters 0]]
+        dict unset pad_swapped $name
+        incr pad_restored
+        puts [format "hold pad %s back to %s: hold %.1f ps" $name [lindex $masters 0] [expr {1e12 * $hold_slack}]]
+    } else {
+        puts [format "hold pad %s to %s: hold %.1f ps" $name [lindex $masters 1] [expr {1e12 * $hold_slack}]]
+    }
+}
+set swapped [dict merge $swapped $pad_swapped]
 set after [slack_line "after"]
 puts $after
 
@@ -420,6 +473,7 @@ puts $out [format "%d clock cells swapped to LVT for the earliest core sinks (co
     [dict size $skew_swapped] [expr {1e12 * $skew_before}] [expr {1e12 * $skew_after}]]
 puts $out "[dict size $swapped] cells swapped to SLVT, $restored taken back for hold"
 puts $out "[dict size $hold_swapped] cells swapped for the hold paths that still failed, $hold_restored taken back for setup"
+puts $out "[dict size $pad_swapped] hold pads swapped to SLVT on failing setup paths, $pad_restored taken back for hold"
 puts $out $after
 puts $out [format "core skew at SS %.1f ps, latest core sink %.1f ps" \
     [expr {1e12 * [core_skew [core_sink_latencies]]}] [expr {1e12 * [latest_core_sink [core_sink_latencies]]}]]
