@@ -409,8 +409,8 @@ set swapped [dict merge $swapped $hold_swapped]
 # at -11.2 ps at SS, with hold at +50.1 ps at FF. Each LVT pad on a setup
 # path that still fails takes its SLVT twin, which keeps every cell and
 # wire, and goes back if a hold path through it then reads under the repair
-# stage's 5 ps mark at either corner.
-set hold_mark 5e-12
+# stage's 5 ps mark at either corner. A pin's slack property is in ps.
+set hold_mark 5
 set pad_swapped {}
 set setup_ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
     -slack_max 0 -sort_by_slack]
@@ -435,7 +435,7 @@ foreach path_end $setup_ends {
 set pad_restored 0
 dict for {name masters} $pad_swapped {
     set inst [[ord::get_db_block] findInst $name]
-    set hold_slack 1
+    set hold_slack 1e6
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
             set slack [get_property [sta_pin $iterm] slack_min]
@@ -448,9 +448,9 @@ dict for {name masters} $pad_swapped {
         $inst swapMaster [$db findMaster [lindex $masters 0]]
         dict unset pad_swapped $name
         incr pad_restored
-        puts [format "hold pad %s back to %s: hold %.1f ps" $name [lindex $masters 0] [expr {1e12 * $hold_slack}]]
+        puts [format "hold pad %s back to %s: hold %.1f ps" $name [lindex $masters 0] $hold_slack]
     } else {
-        puts [format "hold pad %s to %s: hold %.1f ps" $name [lindex $masters 1] [expr {1e12 * $hold_slack}]]
+        puts [format "hold pad %s to %s: hold %.1f ps" $name [lindex $masters 1] $hold_slack]
     }
 }
 set swapped [dict merge $swapped $pad_swapped]

@@ -31,20 +31,6 @@ foreach line [split [read $in] \n] {
 close $in
 puts "$swaps cells swapped to SLVT by the timing ECO"
 
-# Move the cells at the listed V1 corner errors and route their nets again
-# The technology LEF gives V1 only its 18 nm spacing, so the router cannot
-# see the 23 nm corner rule (V1.S.2) that the sign-off DRC reads. The list
-# holds the errors that the sign-off DRC found in this layout's GDS.
-set metal_eco_points $::env(PROJECT_ROOT)/flow/metal_eco_points.txt
-set in [open $metal_eco_points]
-set point_lines [regexp -all -line {^\s*[0-9.]} [read $in]]
-close $in
-if {$point_lines} {
-    source [file join [file dirname [info script]] metal_eco.tcl]
-} else {
-    puts "no V1 corner errors listed, no metal ECO"
-}
-
 # Write the database, the DEF and the netlist
 # They are written ahead of extraction, which drops the router's patches.
 write_stage 6_final

@@ -57,7 +57,7 @@ ECO_STAMP := $(call stamp,eco,$(ECO_INPUTS),$(ROUTE_SETTINGS),$(REPAIR_STAMP))
 $(BUILD_DIR)/5_eco_swaps.txt: $(ECO_STAMP) $(BUILD_DIR)/5_2_repair.odb
 	$(call run_stage,eco.tcl,5_eco,$(RUN_ROUTE_STAGE))
 
-FINAL_INPUTS := flow/final.tcl flow/metal_eco.tcl flow/metal_eco_points.txt flow/common.tcl $(CONSTRAINTS)
+FINAL_INPUTS := flow/final.tcl flow/common.tcl $(CONSTRAINTS)
 FINAL_STAMP := $(call stamp,final,$(FINAL_INPUTS),$(ROUTE_SETTINGS) KLAYOUT_VERSION,$(ECO_STAMP))
 
 $(BUILD_DIR)/6_final.odb: $(FINAL_STAMP) $(BUILD_DIR)/5_2_repair.odb $(BUILD_DIR)/5_eco_swaps.txt

@@ -1,4 +1,11 @@
 # Metal ECO at V1 corner markers
+#
+# Kept outside the flow. It was written for the two V1.S.2 errors of trial-6,
+# and from 9b47967 to e1d205d flow/final.tcl sourced it, from flow/, when
+# flow/metal_eco_points.txt listed a point. trial-7's final GDS has no V1.S.2
+# marker in the flow deck's V1 rules over the whole die, so the list stayed
+# empty and the script did not run there. To use it again, put it and its
+# points file back in flow/ and restore the final stage's hook of e1d205d.
 
 set block [ord::get_db_block]
 set eco_start [clock seconds]
