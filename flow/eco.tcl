@@ -402,6 +402,62 @@ foreach path_end $setup_ends {
 puts "[dict size $hold_swapped] hold swaps kept, $hold_restored taken back on [llength $setup_ends] failing setup paths"
 set swapped [dict merge $swapped $hold_swapped]
 
+# Speed up the drivers of nets whose slew came out over the mark
+# The repair stage splits nets over its 300 ps slew mark on the routing
+# stage's extraction, and then routes every net again. On trial-7 a
+# directory net of bank 2 then read 330.5 ps at a load pin at SS, against the
+# 320 ps limit. The LVT driver of each signal net whose worst load slew at
+# SS exceeds 300 ps takes its SLVT twin, which keeps every cell and wire, and
+# goes back if a hold path through it then reads under 5 ps. Slews and
+# slacks of pins are in ps.
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [loads_of $net] {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+set slew_mark 300.0
+set slew_swapped {}
+set slew_left 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set worst [worst_load_slew $net]
+    if {$worst <= $slew_mark} {
+        continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [$db findMaster $twin] eq "NULL"} {
+        puts [format "slew net %s: %.1f ps, driver %s left as %s" [$net getName] $worst $name $master]
+        incr slew_left
+        continue
+    }
+    $inst swapMaster [$db findMaster $twin]
+    set hold_slack [get_property [sta_pin $driver] slack_min]
+    if {$hold_slack ne "" && $hold_slack < 5.0} {
+        $inst swapMaster [$db findMaster $master]
+        puts [format "slew net %s: %.1f ps, driver %s kept as %s for hold %.1f ps" [$net getName] $worst $name $master $hold_slack]
+        incr slew_left
+        continue
+    }
+    dict set slew_swapped $name [list $master $twin]
+    puts [format "slew net %s: %.1f ps before, %.1f ps with driver %s as %s" [$net getName] $worst \
+        [worst_load_slew $net] $name $twin]
+}
+set swapped [dict merge $swapped $slew_swapped]
+
 # Speed up the hold pads on the setup paths that still fail
 # The repair stage pads hold on the routing stage's extraction and then
 # routes every net again, so a pad can come out longer than its path needs.
@@ -473,6 +529,7 @@ puts $out [format "%d clock cells swapped to LVT for the earliest core sinks (co
     [dict size $skew_swapped] [expr {1e12 * $skew_before}] [expr {1e12 * $skew_after}]]
 puts $out "[dict size $swapped] cells swapped to SLVT, $restored taken back for hold"
 puts $out "[dict size $hold_swapped] cells swapped for the hold paths that still failed, $hold_restored taken back for setup"
+puts $out "[dict size $slew_swapped] drivers swapped to SLVT for slew over $slew_mark ps, $slew_left left"
 puts $out "[dict size $pad_swapped] hold pads swapped to SLVT on failing setup paths, $pad_restored taken back for hold"
 puts $out $after
 puts $out [format "core skew at SS %.1f ps, latest core sink %.1f ps" \

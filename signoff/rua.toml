@@ -22,6 +22,11 @@ sdc = ["constraints/rua_func.sdc"]
 name = "shift"
 sdc = ["constraints/rua_shift.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scanlock_*"]
+reason = "the scan order puts a lockup latch on a hop between clock branches whose skew one hop cannot hold in shift mode; the latch holds in the half period after its launching flop's edge, and only the next flop's SI reads it; trial-7 has two, scanlock_0 and scanlock_1"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
