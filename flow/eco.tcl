@@ -455,6 +455,38 @@ foreach net [[ord::get_db_block] getNets] {
     dict set slew_swapped $name [list $master $twin]
     puts [format "slew net %s: %.1f ps before, %.1f ps with driver %s as %s" [$net getName] $worst \
         [worst_load_slew $net] $name $twin]
+
+    # A driver's output slew also follows its input slew, so while the net
+    # stays within 5 ps of the 320 ps limit the LVT drivers of the driver's
+    # inputs take their SLVT twins too, under the same hold rule
+    if {[worst_load_slew $net] <= $slew_mark + 15.0} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set up_driver [[$iterm getNet] getFirstOutput]
+        if {$up_driver eq "NULL"} {
+            continue
+        }
+        set up [$up_driver getInst]
+        set up_name [$up getName]
+        set up_master [[$up getMaster] getName]
+        if {[dict exists $slew_swapped $up_name] || [regexp {^(ICG|HB)} $up_master]
+                || ![regsub {_ASAP7_75t_L$} $up_master {_ASAP7_75t_SL} up_twin] || [$db findMaster $up_twin] eq "NULL"} {
+            continue
+        }
+        $up swapMaster [$db findMaster $up_twin]
+        set hold_slack [get_property [sta_pin $up_driver] slack_min]
+        if {$hold_slack ne "" && $hold_slack < 5.0} {
+            $up swapMaster [$db findMaster $up_master]
+            continue
+        }
+        dict set slew_swapped $up_name [list $up_master $up_twin]
+        puts [format "slew net %s: %.1f ps with the driver of its driver's input, %s, as %s" [$net getName] \
+            [worst_load_slew $net] $up_name $up_twin]
+    }
 }
 set swapped [dict merge $swapped $slew_swapped]
 
