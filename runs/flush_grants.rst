@@ -94,7 +94,66 @@ queue overflowed. That is one drop in 120 runs of 16,000 updates without a
 flush command, and two in 300 runs with five. It is listed as
 ``workload_replay_burst`` in ``signoff/pending``.
 
-Not run: the whole bench through ``scripts/run_bench.sh`` on the new RTL
-before the sign-off run. The sweeps of pace-9 and mend-8 used the dev runs
+The sign-off command's bench check ran all twelve runs on the new RTL with
+the budget and rotation tests in the flush run, 20 of 20 items (ci-26 on
+f3f2bfa, probe-1 and signoff-S). The sweeps of pace-9 and mend-8 used the dev runs
 ``flush_budget_once`` and ``flush_budget_stall`` with the run's seed as the
 stimulus seed, before the budget test moved into the flush run.
+
+
+Layout trial-7
+--------------
+
+The RTL of 379e3cd was laid out in a fresh clone (/var/cache/rua-s15, build
+folder on /var/cache) with the clock tree, routing and repair stages on
+twelve threads (b8c22dd). Stage figures, from the stage logs:
+
+==========  ===========  ================================================================
+Stage       Time         Result
+==========  ===========  ================================================================
+place       14 min       setup -0.2 ps, hold +10.0 ps with placement parasitics
+cts         33 min       core clock 271.4 to 367.0 ps at SS, skew 95.6 ps; hold -25.6 ps
+route       86 min       global route overflow 0, -2.0 / -21.7 ps; detailed route 0
+                         violations
+repair      61 min       setup -11.4 ps on the routing extraction; 3 signal nets split,
+                         5 clock leaves and 5 tree nets given twins, 12 hold pins padded
+                         with 15 delay cells, one (a key macro read address at -10.6 ps)
+                         without setup room; full reroute 0 violations, 953,056 um
+eco         9 to 11 min  setup -41.5 ps on its extraction before; skew step 77.1 to 71.6
+                         ps with 5 clock cells to LVT; 90 cells to SLVT in four rounds
+final       5 min        setup +5.4 ps, hold +0.2 ps, core skew 71.6 ps, latest core sink
+                         325.8 ps (the final stage's own timing, 771fe1f)
+==========  ===========  ================================================================
+
+The first ECO and final (b8c22dd) left setup at -11.2 ps at SS on bank 1's
+key macro read address ``raddr_in[2]``. The repair stage had padded that pin
+with two HB1xp67 cells for -16.7 ps of hold on the routing stage's
+extraction; after the full reroute the pin read +50.1 ps of hold at FF, and
+the second pad drove the long wire to the macro with 121 ps of slew at SS.
+A sign-off run on that final database (probe-1, not recorded, with its own
+``--out``) failed structure (two lockup latches not listed), slack (the same
+-11.2 ps) and electrical (13 pins over 320 ps on one bank 2 directory net,
+330.5 ps at worst) and passed every other check, DRC on 77 of the die's 384
+windows. The ECO now gives such pads their SLVT twins where hold keeps 5 ps
+(45.2 ps kept here), and the LVT drivers of nets over 300 ps of slew theirs
+(330.5 to 320.9 ps on the bank 2 net, 307.9 to 269.3 ps on a bank 0 net);
+the configuration lists the latches. For the bank 2 net the step then swapped
+none of the drivers of its driver's inputs (none was an LVT cell that kept
+5 ps of hold), so the net stays 0.9 ps over the limit (``rua:electrical``).
+
+In the ECO's own session, which times the shift mode's scan steps and lane
+pins beside the functional mode, the worst setup read -1,117.9 ps once the
+two pads were swapped. A scratch session with the same constraints and only
+the two pads swapped read -1,148 ps; one with the functional constraints
+alone read the pads' path at -29.6 ps after one pad's swap. The final stage
+reads +5.4 ps. The cause of the in-session figure was not found.
+
+V1 rules (v1-1): the flow deck's V1 rules (V1.W.1, V1.S.1 to V1.S.4) in a
+scratch KLayout script, deep mode on four threads, over the whole final GDS:
+no V1.S.2 marker and 5,124 V1.S.4 markers (a V1
+with a 5 nm M2 end-cap against one without, 27 nm), in 12 min 56 s and 10 GB.
+The same script on the first final GDS gave the same counts. The sign-off
+DRC passed on 77 of the 384 windows with 36,411 markers in 18 rules that
+stock blocks break too; since V1.S.4 markers lie all over the die and the
+check passed, V1.S.4 is taken to be one of those rules, which was not read
+from the command.

@@ -11,51 +11,75 @@ register clock, four lane clocks and a scan shift mode.
 
 <img src="doc/img/rua_final.png" width="300" alt="Final layout, routing layers M2 to M7">
 
-The final GDS of trial-6 (signoff-R, not signed off), routing layers only: M2 blue, M3 green, M4
+The final GDS of trial-7 (signoff-S), routing layers only: M2 blue, M3 green, M4
 orange, M5 red, M6 purple, M7 grey, the register file macros as white
-outlines (`make final-picture`). The placed cells of trial-6 coloured by unit are in
+outlines (`make final-picture`). The placed cells of trial-7 coloured by unit are in
 [doc/img/rua_placed.png](doc/img/rua_placed.png) (`make picture`).
 
 ## Status
 
-**Main: not signed off.** One `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone beside a link to the specification's lock laid out the RTL of
-36bc93f on the 54% outline (trial-6) and gave SIGNOFF FAIL (signoff-R: 20
-pass, 8 fail, 6 N/A; lock 2 of 2;
-[runs/excerpts/signoff-R_verdict.txt](runs/excerpts/signoff-R_verdict.txt)).
-The clone was at 60d2ab4 while make filled its empty build folder, and at
-d5243c1 for the sign-off; no commit between them changed a stage's input.
+**Main: not signed off: SIGNOFF OPEN, one slew item on the pending list.** One layout of the RTL of 379e3cd (trial-7)
+was made in a fresh clone with an empty build folder, beside a link to the
+specification's lock. make ran the stages through repair with the clone at
+b8c22dd and the ECO and final stages at 771fe1f; the sign-off parts
+ran at 7ee95bd, side by side as `make signoff` runs them:
+`signoff run signoff/rua.toml --record` (signoff-S), the scan shift
+simulation (scan-12), the four-state reset check (xcheck-10), the own
+checks (own-12) and the views (views-7). No commit between b8c22dd and
+7ee95bd changed the input of a stage before the ECO; the commits after
+b8c22dd changed the ECO script, the bench, the sign-off configuration and
+the documents. signoff-S gave SIGNOFF OPEN: 27 checks passed, the lock 2 of 2, and only
+electrical is open, on one bank 2 directory net at 320.9 ps of slew at FF
+against 320 (`rua:electrical`, Open A)
+([runs/excerpts/signoff-S_verdict.txt](runs/excerpts/signoff-S_verdict.txt)).
+Setup at SS is +5.43 ps, hold at FF +0.17 ps, DRC and LVS pass; the scan
+shift simulation passes on all 13 chains, the four-state check passes, the
+own checks pass 51 of 51 items and the views 22 of 22. The issue's target
+of SIGNOFF PASS is not met.
 
-* DRC found 2 V1.S.2 errors (V1 corner-to-corner spacing) that the router
-  did not report. A metal ECO for them is not yet written (`rua:drc`).
-* Seven checks failed only on the bookkeeping: their rows in
-  `signoff/pending`, written for signoff-Q's failures, had nothing left to
-  fail under them. Every other item of those checks passed: the gate-level
-  bench (24 of 24 items), both equivalence checks, structure, power, IR drop and
-  slack (hold +0.23 ps at FF). The rows are gone from `signoff/pending`.
-* The own checks fail on core clock skew at SS, 80.2 ps against 80 in both
-  modes (own-11; TT 70.0 ps, FF 66.8 ps). The router port's output
-  registers come 80.2 ps before one directory row of bank 0, whose clock
-  cells are SLVT already.
+trial-6's two misses are closed on trial-7:
 
-Every other check passed, among them setup (+5.47 ps at SS), LVS, routing,
-clocks and electrical, the bench on RTL, coverage and mutants, the scan
-shift simulation on all 13 chains (scan-11) and the views (views-6, 22 of
-22). The record is [runs/port_rate_ageing.rst](runs/port_rate_ageing.rst).
+* **V1.S.2.** The flow deck's V1 rules, run by KLayout over the whole
+  final GDS of trial-7 (v1-1), found no V1.S.2 marker; the sign-off DRC
+  passed on its sampled windows (3 of 3 items on 77 of the die's 384 windows, with 36,411 markers in 18 rules that stock blocks break too, which it does not judge). The metal ECO written for
+  trial-6's two errors is not needed and is kept outside the flow in
+  runs/eco/ (the final stage sourced it from 9b47967 to e1d205d).
+* **Core clock skew at SS.** The ECO's skew step gave five SLVT clock
+  buffers of the earliest branch their LVT twins and took the skew from
+  77.1 to 71.6 ps on the ECO's extraction; the own checks read 71.6 ps at SS in both modes, 58.4 at TT and 55.9 at FF (own-12, 51 of 51 items).
 
-signoff-Q's failures had three causes, each mended in the flow before
-trial-6. The clock tree stage's scan order had moved a repair buffer that
-drove both a chain's tail and seven packer inputs onto another flop
-(cfee2e0), the repair stage did not pad data hold that was short on the
-routing extraction (c9140c3), and the configuration did not list that
-layout's lockup latch (trial-6 has none).
+Three misses of trial-7's first ECO were closed by new ECO steps, found by a
+sign-off run on that first final database (probe-1: SIGNOFF FAIL on
+structure, slack and electrical, every other check passed, DRC on 77 of 384
+windows):
 
-The RTL of 36bc93f mends two further cases of the ageing rules: a router port
-exactly as fast as the evictions held every flush back, and an update kept in
-the lookup stage kept the old marks that it read. Each has a bench test that
-fails on the RTL of 8f36780 (mend-5) and passes on main (mend-6), and the
-interface gives the figure that a flush meets at a port no faster than the
-evictions, 256 flits of the port's time.
+* setup at SS -11.2 ps into bank 1's key macro read address, behind two
+  hold pads that the repair stage had placed before the full reroute (hold
+  there +50.1 ps at FF): the pads take their SLVT twins (e1d205d, fdf20db);
+* a bank 2 directory net at 330.5 ps of slew against 320: the drivers of
+  nets over 300 ps take their SLVT twins, and where that leaves a net
+  within 5 ps of the limit, so do the drivers of the driver's inputs
+  (3b49314, 771fe1f). That took the net to 320.9 ps on the ECO's
+  extraction, still over the limit (Open A, `rua:electrical`);
+* two scan lockup latches, which the configuration now lists (3b49314).
+
+In the ECO's own session the worst setup read -1,117.9 ps after the pad
+swaps, while the final stage's timing of the same database reads +5.4 ps;
+the cause of the in-session figure is not known (Open B).
+
+**The flush grants.** The RTL of 6a13e3b and 379e3cd mends the flush pacing
+under the budget workload. Each bank flushes only with its own grant; the
+packer counts the flushes that it has admitted, from their grant until the
+intake has taken their records, grants the banks that want a flush in turn
+while at most four are admitted, and while the pacing holds takes full
+victim FIFOs first, then FIFOs holding an eviction, and flushed records
+last. The budget test (`test_flush_budget`, flush run) fails on the RTL of
+5f4614c in both parts (mend-7) and passes on main; four or more flushes until
+10,500 updates on seeds 1 to 100, from bring-up and after a stall, drop
+nothing and each flush completes in 1,250 to 1,750 cycles (mend-8). The flush
+run also checks that the paced turns go to the banks in rotation
+(`test_flush_turns`, fc3d02a). The record is
+[runs/flush_grants.rst](runs/flush_grants.rst).
 
 From b7662ff the RTL mends four interface defects of release 1.2
 ([runs/interface_mends.rst](runs/interface_mends.rst)). Release 1.2
@@ -64,68 +88,74 @@ record is [runs/release_1.2.rst](runs/release_1.2.rst).
 
 ## Targets
 
-Every figure names its run and commit. The layout rows come from signoff-R
-and the own checks beside it (own-11, scan-11, xcheck-9, views-6), on the
-layout of trial-6, whose stages ran at 60d2ab4 and whose sign-off ran at
-d5243c1, with the lock compared. Run names are those of
+Every figure names its run and commit. The layout rows come from signoff-S
+and the runs beside it (own-12, scan-12, xcheck-10, views-7, v1-1), on the
+layout of trial-7, whose stages ran at b8c22dd (through repair) and 771fe1f
+(ECO and final) and whose sign-off ran at 7ee95bd, with the lock compared. Run names are those of
 [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 20 pass, 8 fail (drc, and seven on stale pending rows), 6 N/A; lock compared | signoff-R | d5243c1 | open |
-| Setup, func, SS | 0 | +5.47 ps | signoff-R | d5243c1 | met |
-| Setup, func, TT and FF; shift, SS | 0 | +120.0 and +123.9 ps; +251.3 ps | signoff-R | d5243c1 | met |
-| Hold, func and shift, SS / TT / FF | 0 | +18.3 / +7.1 / +0.23 ps | signoff-R | d5243c1 | met |
-| Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-R | d5243c1 | met |
-| Egress, workload run | at most 880 flits per kupdate | 876 | signoff-R | d5243c1 | met |
-| Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items; 24 of 24 items, every run passes on the final netlist | signoff-R | d5243c1 | met |
-| Ageing defects of 8f36780 (equal port, kept window), one bench test each | fail on 8f36780, pass on main | 2 of 2 fail on the RTL of 8f36780 (mend-5: 3 errors); 2 of 2 pass on main, combine run on seeds 1, 5, 10 and 24 (mend-6) and in signoff-R's bench | mend-5, mend-6, signoff-R | 43cfadd, 05eea5d, d5243c1 | met |
-| Slow-port figure: a flush at a port no faster than the evictions waits at most 256 flits more | met in the slow-port and equal-port tests | lone entries 1,412 to 4,340 cycles against about 77,500; X at the equal port 1,072 to 1,240 cycles against 2,846 to 3,230 | mend-6 | 05eea5d | met |
-| Ageing defects of 8d8c3ac, one bench test each | fail on 8d8c3ac, pass on main | 2 of 2 fail on the RTL of 8d8c3ac (mend-2, mend-4); 2 of 2 pass on main (mend-6, signoff-R) | mend-2, mend-4, mend-6 | 1075c2d, 00222b7, 05eea5d | met |
-| Interface defects of release 1.2, one bench test each | fail on release 1.2, pass on main | 4 of 4 fail on the RTL of release 1.2 (mend-0); 4 of 4 pass on main (mend-1) and in signoff-R's bench | mend-0, mend-1, signoff-R | 9e4f103, 6df96c2, d5243c1 | met |
-| Flush under the workload | no drop; 2,000 cycles | 0 dropped in the bench's workload flushes (seed 7) and on seeds 3, 5 and 11; one drop on seed 21, as on 8f36780 | pace-6, mend-6 | 36bc93f, 05eea5d | open (`workload_flush_seed21`) |
-| Mutants, all modules; control logic | 26 of 30; 14 of 20 | 29 of 30; 20 of 20 (survivor 11) | signoff-R | d5243c1 | met |
-| Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff-R | d5243c1 | met |
-| Equivalence final to synthesized, final to RTL | proved | every item proved; the check failed only on its stale pending row | signoff-R | d5243c1 | met |
-| Crossings | every crossing has a listed scheme | 6 of 6 items | signoff-R | d5243c1 | met |
-| Four-state reset check | no control output unknown after reset | none unknown in 2,000 ns | xcheck-9 | d5243c1 | met |
-| Scan shift simulation, 13 chains | each pattern out after its chain's length | 13 of 13 chains pass (3,402 / 3,403 flops on chains 0 to 5, 2,256 on 6 and 7, 587 on 8 to 11, 80 on 12) | scan-11 | d5243c1 | met |
-| Size | about 50,000 cells first estimated; about 128,600 in the corrected plan | 135,675 synthesized; 140,703 placed in the final layout | signoff-R | d5243c1 | met |
-| Die area | 37,800 to 38,200 um2 | 37,807 um2 (158.760 x 238.140 um) | signoff-R | d5243c1 | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN rua (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record | signoff-S | 7ee95bd | open |
+| Setup, func, SS | 0 | +5.43 ps | signoff-S | 7ee95bd | met |
+| Setup, func, TT and FF; shift, SS | 0 | +120.03 and +124.00 ps; +260.22 ps | signoff-S | 7ee95bd | met |
+| Hold, func and shift, SS / TT / FF | 0 | +20.63 / +10.19 / +0.17 ps | signoff-S | 7ee95bd | met |
+| Throughput, workload run | 1000 updates per kcycle | 1000 | signoff-S | 7ee95bd | met |
+| Egress, workload run | at most 880 flits per kupdate | 876 | signoff-S | 7ee95bd | met |
+| Flush budget test (budget workload flushes, from bring-up and after a stall) | fails on 5f4614c, passes on main | fails on the RTL of 5f4614c in both parts (mend-7); passes in signoff-S's bench | mend-7, signoff-S | 69768e6, 7ee95bd | met |
+| Flush under the workload | no drop; 1,000 per 1,000; at most 880 flits per kupdate; 2,000 cycles | no drop on seeds 1 to 100 from bring-up and after a stall, flushes 1,250 to 1,750 cycles, 1,000 kept per 1,000 (mend-8); bench flush run passes | mend-8, signoff-S | 9b47967, 7ee95bd | met; replay bursts open (`workload_replay_burst`) |
+| Flush turns in rotation | as the interface states | earliest pass end within a tenth of the latest (878 to 899 cycles, seed 7); the test catches mutant 90 (mutants-4) | mutants-4, signoff-S | fc3d02a, 7ee95bd | met |
+| Ageing defects of 8f36780 and 8d8c3ac; interface defects of release 1.2; one bench test each | fail on the old RTL, pass on main | 2, 2 and 4 tests failed on their old RTL (mend-5, mend-2 and mend-4, mend-0); all pass in signoff-S's bench | mend-0 to mend-5, signoff-S | 7ee95bd | met |
+| Slow-port and equal-port figures: a flush at a port no faster than the evictions waits at most 256 flits more | met in the slow-port and equal-port tests | tests in the combine run pass in signoff-S's bench; lone entries 1,328 to 2,904 cycles against 77,528 on a -O0 build of 379e3cd (bench-8) | bench-8, signoff-S | 379e3cd, 7ee95bd | met |
+| Bench, twelve runs on RTL; gate-level bench | all pass | 20 of 20 items passed; 24 of 24 items passed | signoff-S | 7ee95bd | met |
+| Mutants, all modules; control logic | 26 of 30; 14 of 20 | 28 of 30; 20 of 20 (survivors 11 and 20) | signoff-S | 7ee95bd | met |
+| Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff-S | 7ee95bd | met |
+| Equivalence final to synthesized, final to RTL | proved | 6 of 6 items passed | signoff-S | 7ee95bd | met |
+| Crossings | every crossing has a listed scheme | 6 of 6 items passed | signoff-S | 7ee95bd | met |
+| Four-state reset check | no control output unknown after reset | none unknown in 2,000 ns | xcheck-10 | 7ee95bd | met |
+| Scan shift simulation, 13 chains | each pattern out after its chain's length | 13 of 13 chains pass (3,418 flops on chains 0 to 5, 2,256 on 6 and 7, 587 on 8 to 11, 80 on 12) | scan-12 | 7ee95bd | met |
+| Size | about 50,000 cells first estimated; about 128,600 in the corrected plan | 135,895 synthesized; 141,988 placed in the final layout | signoff-S | 7ee95bd | met |
+| Die area | 37,800 to 38,200 um2 | 37,807 um2 (158.760 x 238.140 um) | signoff-S | 7ee95bd | met |
 | Starting utilization | 54% | 53.9% on the outline | ci-21 | 7c6074f | met |
-| Final utilization |  | 66.6% | signoff-R | d5243c1 |  |
-| Core clock insertion, SS / TT / FF | 350 ps | 333.4 / 265.4 / 230.2 ps | own-11 | d5243c1 | met |
-| Core clock skew, SS / TT / FF | 80 ps | 80.2 / 70.0 / 66.8 ps | own-11 | d5243c1 | open (`core_clk.skew.ss.*`) |
-| Clock-pin slew at TT; port skew, router and lanes, SS | 60 ps; 50 ps | 54.9 ps; 38.9 ps and 20.0 to 38.9 ps | signoff-R | d5243c1 | met |
-| Signal slew | 320 ps | 293.6 ps at SS | signoff-R | d5243c1 | met |
-| Lane pin to capture flop, data; clock | 100 ps | 25.7 to 52.3 ps; late clock arrival 66.7 to 80.3 ps | own-11 | d5243c1 | met |
-| Lane skew | 40 ps per lane | 4.6 to 10.5 ps at SS, 2.9 to 4.8 ps at FF | own-11 | d5243c1 | met |
-| Lane capture slack | 0 | setup 115.6 ps, hold 62.2 ps | own-11 | d5243c1 | met |
-| SLVT share | at most 32% of cells | 14.8% | own-11 | d5243c1 | met |
-| Routing, LVS | clean | 5 of 5, 7 of 7 items | signoff-R | d5243c1 | met |
-| DRC | clean | 3 of 4 items: 2 V1.S.2 errors | signoff-R | d5243c1 | open (`rua:drc`) |
-| Static IR drop at TT | 3% per rail | 1.41% (9.9 mV) | signoff-R | d5243c1 | met |
-| Power at the workload, TT |  | 101.8 mW (macros 41.3, clock 27.0, leakage 1.7) | signoff-R | d5243c1 |  |
-| Hand-off views and their check | all pass | 22 of 22 | views-6 | d5243c1 | met |
+| Final utilization |  | 67.0% | signoff-S | 7ee95bd |  |
+| Core clock insertion, SS / TT / FF | 350 ps | 325.8 / 256.3 / 220.4 ps | own-12 | 7ee95bd | met |
+| Core clock skew, SS / TT / FF, func and shift | 80 ps | 71.6 / 58.4 / 55.9 ps | own-12 | 7ee95bd | met |
+| Clock-pin slew at TT; port skew, SS | 60 ps; 50 ps | 56.9 ps; 33.5 ps | signoff-S | 7ee95bd | met |
+| Signal slew | 320 ps | 9 of 13 electrical items; one bank 2 directory net over the limit: 320.9 ps at FF, just over 320 ps at SS | signoff-S | 7ee95bd | open (`rua:electrical`) |
+| Lane pin to capture flop, data; clock | 100 ps | 25.6 to 52.7 ps; late clock arrival 72.6 to 81.8 ps | own-12 | 7ee95bd | met |
+| Lane skew | 40 ps per lane | 4.1 to 10.3 ps at SS, 2.0 to 4.8 ps at FF | own-12 | 7ee95bd | met |
+| Lane capture slack | 0 | setup 115.4 ps, hold 60.5 ps | own-12 | 7ee95bd | met |
+| SLVT share | at most 32% of cells | 12.8% | own-12 | 7ee95bd | met |
+| Routing, LVS | clean | 5 of 5 items passed; 7 of 7 items passed | signoff-S | 7ee95bd | met |
+| DRC | clean | 3 of 3 items passed on the sampled windows; no V1.S.2 marker over the whole die in the flow deck's V1 rules (v1-1) | signoff-S, v1-1 | 7ee95bd | met |
+| Static IR drop at TT | 3% per rail | 1.06% (7.4 mV) | signoff-S | 7ee95bd | met |
+| Power at the workload, TT |  | 102.8 mW (macros 41.4, clock 27.0, leakage 1.7) | signoff-S | 7ee95bd |  |
+| Hand-off views and their check | all pass | 22 of 22 | views-7 | 7ee95bd | met |
 | Units in their floorplan bands | held | not held in the flow (`band_contents`); band regions hold 99.6 to 100% at placement (bands-3) but miss setup after routing (bands-4) | bands-3, bands-4 | ca97b26 and b44656d with runs/bands/ patches | open |
-| CI on a clean clone | passes, aim 20 min | passes in 22 min 46 s and 22 min 50 s; the bench takes 1,105 s with the two new tests | ci-23, ci-24 | d5243c1, 25733da | open (`ci_time`) |
+| CI on a clean clone | passes, aim 20 min | passes in 42 min 16 s and 44 min 9 s at nice 19 beside the layout and its sign-off; 22 min 46 s and 22 min 50 s on a quieter machine (ci-23, ci-24) | ci-26, ci-27 | f3f2bfa, 7ee95bd | open (`ci_time`) |
 
 ## Open
 
-A. **DRC** (`rua:drc`): 2 V1.S.2 errors at (88.23, 218.87) and (7.40,
-   104.59) in trial-6's GDS, which the router did not report after the
-   repair stage's full reroute. The next step is a scripted metal ECO that
-   routes the nets at those vias again, and a sign-off run of its result.
-B. **Core clock skew** (`core_clk.skew.ss.*`): 80.2 ps at SS against 80.
-   The earliest sinks are the router port's output registers behind the
-   flit gate (253.2 ps), and the latest are one directory row of bank 0
-   (333.4 ps), whose gate and tree cells are SLVT after the ECO's
-   clock-latency step. Giving the earliest branch's SLVT clock buffers
-   their LVT twins in the ECO would close it without moving a wire; that
-   step is not yet written.
+A. **Slew** (`rua:electrical`): one bank 2 directory net
+   (`g_bank[2].u_bank/u_dir/net15414`) reads 320.9 ps at FF and just over
+   320 ps at SS in sign-off (signoff-S), against 320, after the ECO gave its
+   BUFx5 driver the SLVT twin (330.5 ps at SS before). A
+   second or stronger driver moves cells and needs a routing ECO, which is
+   not written. The repair stage splits nets over 300 ps on the routing
+   stage's extraction, before its full reroute, and this net came out of
+   the reroute over the mark.
+B. The ECO's hold pad step and slew step act on the reroute's outcome: on
+   trial-7 the repair stage's two hold pads ahead of a key macro's read
+   address left setup at -11.2 ps with +50.1 ps of hold, which their SLVT
+   twins closed. The in-session setup figure of -1,117.9 ps after those
+   swaps, against +5.4 ps in the final stage, is not explained
+   (runs/flush_grants.rst).
 C. The `[[allow]]` list for lockup latches must follow the layout, since a
    name that matches nothing fails the structure check: trial-5's scan
-   order placed one, a tree stage of 80457b3 two, and trial-6 none.
+   order placed one, trial-6 none and trial-7 two (`scanlock_*`).
+D. The sign-off DRC reads 77 of the 384 windows of the die. The flow deck's
+   V1 rules ran over the whole final GDS (v1-1); the deck's other rules
+   did not.
 
 1. **Bands** (`band_contents`): the flow's placement does not hold the
    aligner, dispatch and register file to their bands. Band regions that
@@ -136,13 +166,13 @@ C. The `[[allow]]` list for lockup latches must follow the layout, since a
    skew to 62.0 ps (bands-7, -29.0 ps at global route); it is in the flow
    from ca79c0e. The regions are kept in runs/bands/ and are not in the
    flow (runs/bands.rst).
-2. Core clock insertion is 333.4 ps at SS against 350 (own-11), after the
-   ECO's clock-latency step gave 36 clock cells their SLVT twins (339.4 ps
-   before).
+2. Core clock insertion is 325.8 ps at SS against 350 (own-12);
+   the ECO's clock-latency step found no sink later than its 330 ps mark.
 3. The useful skew is placed after routing, in the repair stage, not in the
-   clock tree stage. On trial-6 the step found no register to move: the 66
+   clock tree stage. On trial-7 the step found no register to move: the 6
    endpoints under its 5 ps mark all had LVT cells, and the ECO's swaps
-   took setup from -10.3 to +5.5 ps. Hold at FF is +0.23 ps in sign-off.
+   took setup from -41.5 to +5.4 ps on the final stage's timing. Hold at FF
+   is +0.17 ps in sign-off.
 4. Mutant survivors. The lane write-half reset (11) and a clock gate's test
    enable (110) have no port behaviour in the specification that tells them
    apart. In the flush grants, bank 2 granted beside every grant of the
@@ -155,8 +185,8 @@ C. The `[[allow]]` list for lockup latches must follow the layout, since a
    and 312, so the check is 210 and 175 cycles looser there than the bound;
    `STATUS` is polled about every 200 cycles, so overruns under about 250
    cycles go unseen (runs/flush_bound.rst).
-6. **Lane clock**: the late clock arrival at the capture flops is 66.7 to
-   80.3 ps against 100 (own-11, lane 0 highest)
+6. **Lane clock**: the late clock arrival at the capture flops is 72.6 to 81.8
+   ps against 100 (own-12)
    ([runs/lane_clock.rst](runs/lane_clock.rst)).
 7. The view check compares the Liberty models with flat timing from the
    same OpenSTA, so it is not independent of it.
@@ -166,11 +196,8 @@ C. The `[[allow]]` list for lockup latches must follow the layout, since a
    floorplan check does not trace the chains after the tree (the scan
    shift simulation does).
 9. The repair stage routes every net again from its guide after its
-   edits. The stage took 75 minutes on trial-6 for 25 buffers, 64 on
-   trial-5 for one scan head cell, and 56 on trial-4, against 59 for release 1.1's incremental route of 94
-   nets (repair-5). trial-2's incremental
-   route had ended with 108 violations, and the DRT-1231 recovery of
-   9c93016 did not run on trial-4.
+   edits: 61 minutes on trial-7 for 28 buffers and 15 delay cells, on
+   twelve threads, and 75 on trial-6 on eight.
 10. The bench's test of a flush command written while updates replay
     (`test_flush_replay`, flush run, from 1c3d608) catches two faulty banks
     that leave P or L out of the wait before a flush pass in nearly every
@@ -183,7 +210,7 @@ C. The `[[allow]]` list for lockup latches must follow the layout, since a
     scratch probe found one drop in 120 runs of 16,000 updates without a
     flush command (pace-12) and two in 300 runs with five flush commands
     (pace-11), with no flush in the way (runs/flush_grants.rst). The bench's
-    runs drop nothing there.
+    runs do not show it.
 12. A busy bank's forced turn needs 16 cycles with a grant. At a port no faster
     than the evictions, a pacing that lifts for single cycles gives one each
     time, so the 256-flit wait can repeat up to 16 times for one entry; no
@@ -210,7 +237,7 @@ floorplan checks and `signoff --early` on that database.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, then side by side: `signoff run signoff/rua.toml` (`SIGNOFF_ARGS=--record` records its figures) with the scan shift simulation and the four-state check, the own checks, and the hand-off views; about six hours on eight threads from an empty build folder (344 min for release 1.2, 362 for release 1.0) |
+| `make signoff` | the whole flow to GDS, then side by side: `signoff run signoff/rua.toml` (`SIGNOFF_ARGS=--record` records its figures) with the scan shift simulation and the four-state check, the own checks, and the hand-off views; about five hours from an empty build folder, with the clock tree, routing and repair stages on twelve threads (trial-7: about 218 min of stages to the final database, then 69 min of sign-off) |
 | `make synth` ... `make final` | one stage and those before it (synth, floorplan, place, cts, route, extract, repair, eco, final); each stage reruns only when the content of its inputs or settings changes |
 | `make views` | the hand-off views into `build/rua/views` and their check ([doc/integration.rst](doc/integration.rst)) |
 | `make own-checks` | clock insertion and skew by corner and mode, the lane report, the SLVT share; `make own-checks-selftest` plants a fault for each |
