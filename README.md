@@ -34,7 +34,7 @@ against 320 (`rua:electrical`, Open A)
 ([runs/excerpts/signoff-S_verdict.txt](runs/excerpts/signoff-S_verdict.txt)).
 Setup at SS is +5.43 ps, hold at FF +0.17 ps, DRC and LVS pass; the scan
 shift simulation passes on all 13 chains, the four-state check passes, the
-own checks pass 51 of 51 items and the views 22 of 22. The issue's target
+own checks pass 51 of 51 items and the views 22 of 22. The target
 of SIGNOFF PASS is not met.
 
 trial-6's two misses are closed on trial-7:
